@@ -6,7 +6,8 @@ package hog_pkg;
   localparam int POSITIONS = 55;            // block positions in a window, 11 rows by 5 columns
   localparam int WORDS_PER_POSITION = 18;   // table words per position and bank
   localparam int CYCLES_PER_STRIP = POSITIONS * WORDS_PER_POSITION;
-  localparam int TABLE_WORDS = POSITIONS * WORDS_PER_POSITION;
+  localparam int BANK_WORDS = POSITIONS * WORDS_PER_POSITION;   // table words used in each bank
+  localparam int TABLE_WORDS = 2 * BANK_WORDS;                   // table words over both banks
 
   // LEVEL LIMITS
   localparam int MIN_WIDTH = 48;
