@@ -25,3 +25,66 @@ Test cases
      - one record a line, in the order the detector sends them
 
 Scenes are generated, never taken from a data set: ramps, bars and discs at several contrasts with noise, so every bin and the saturating paths are used. Tables are random knots from a fixed seed. The threshold of each case is stated with its level.
+
+Bench runs
+----------
+
+The top-level testbench ``tb/hog_detector_tb.sv`` sees the detector only at its ports. It programs the detector over the register ring exactly as the interface note describes: frames to stop ``8'h48``, little-endian registers, threshold and geometry first, table words streamed eight bytes a word in one frame per bank, a read-back of ``TABLE_ADDRESS`` and ``write_refused``, and the enable last. It sends each case's levels and compares every record with ``expected.hex``, in order, and the record count. The normal table load writes TB0 words 0 to 990 and TB1 words 0 to 989, which is 1,981 words, an odd count.
+
+``clk`` runs at ``+period_ns`` (10 ns unless given) and ``ring_clk`` at 40 ns with a random phase. Every reset the bench applies is 320 ns long, the specification's minimum, and starts at a random time. Inputs change at falling edges and outputs are sampled at rising edges. The bench plays the rest of the ring: ``tb/hog_ring_monitor.sv`` checks every byte on ``ring_out`` against the ``ring_in`` byte of the cycle before, and fails when an output frame starts in the middle of an input frame. The bench also checks that ``pix_tready`` and ``det_tvalid`` are low from the third ``clk`` edge of a core reset, and that a record waiting at the port never changes.
+
+Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 26
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``workload``
+     - Case ``workload`` (208x160, every window reported) with the source always valid and ``det_tready`` high. The interval between the first records of successive strip groups, from block row 10 to the last strip, is averaged and printed as ``FIGURE cycles_per_strip N`` (rounded up). The run fails above 990. A record of window (R, C) belongs to the strip of block row R + 10 with first block column LANES floor((C + 4) / LANES).
+     - throughput, DR-1, DR-2
+   * - ``small``
+     - Case ``small``: one 48x96 level with nothing after it, then 20,000 quiet cycles with no further record.
+     - DR-1, DR-2
+   * - ``wide``
+     - Case ``wide``: a 1280x96 level.
+     - maximum width, DR-1
+   * - ``tall``
+     - Case ``tall``: a 48x720 level, with random ``det_tready`` gaps.
+     - maximum height, DR-1
+   * - ``odd``
+     - Case ``odd``: three levels of different sizes, none a multiple of 8, sent back to back with random ``det_tready`` gaps.
+     - DR-2
+   * - ``gaps``
+     - Case ``sweep`` with ``pix_tvalid`` at duties from 30% to 100% and three long pauses a level, and random ``det_tready`` gaps with long stalls. Then case ``queue`` (every window reported) with ``det_tready`` low for 3,000 to 12,000 cycles at a time and a stalling source, while QUEUE is read continuously. The run fails unless a read shows the queue almost full.
+     - DR-8, R2-1
+   * - ``errors``
+     - Case ``basic``: samples before any start of level, a core reset that clears the stream error bits, a level with ``pix_tlast`` early and missing, a level with a start of level inside it, and levels of 40x120 and 48x721 followed at once by a good level. Each sets only its own sticky bit, the bad levels give no record, and every good level matches.
+     - stream errors
+   * - ``refused``
+     - Case ``basic``: THRESHOLD, GEOMETRY, a table commit and a configuration burst while enabled and idle, then THRESHOLD, GEOMETRY, a table commit and an enable set while busy. Each sets ``write_refused`` and leaves its register, and ``TABLE_ADDRESS`` keeps its value. A ring reset in mid-level is followed at once by reprogramming. The level in progress matches, and a level after a partial reload matches.
+     - DR-9, R2-5
+   * - ``core_reset``
+     - Case ``workload``: core resets at random times up to 40 cycles after a table word commits, six at each word-count parity, and one inside a table frame that outlasts it, after which ``write_refused`` is set, ``TABLE_ADDRESS`` points at the first refused word and the host reloads from there. Then a core reset while pixels and records flow: earlier records are a prefix of the expected list, the queue is emptied, and the level, sent again from the first cycle after the reset, matches.
+     - DR-7, R2-2, R2-3
+   * - ``ring_reset``
+     - Case ``basic``: a frame in the first cycle after a ring reset is either ignored or taken whole. A clean load of 1,981 words is followed, while scoring, by a ring reset in a frame for another stop, whose tail must not be passed on, and a second ring reset. Ring resets then follow table word commits at every clk cycle offset from 0 to 31 at both word-count parities, and enable sets at every offset from 0 to 23. The tables and configuration are then checked through a level.
+     - DR-5, DR-6, R2-4
+   * - ``resets``
+     - Case ``basic``: core, ring and both resets twice each, in random order at random points of a level while the ring is busy, each followed by a matching level. Then both resets after eight table word commits, and a final level.
+     - resets alone and together
+   * - ``status``
+     - Reset values of ID, CONTROL, STATUS and QUEUE, read-back of THRESHOLD, GEOMETRY, ``TABLE_ADDRESS`` and ``TABLE_DATA``, the address wrap at 2047, read-only and unused addresses, frames for another stop, an unknown command and a short frame, and no start of level taken while the enable is clear. Then case ``workload`` with QUEUE read continuously while records flow.
+     - DR-4, registers
+
+A QUEUE read is checked against what the ports show. Pops are seen at the record port, but pushes are not. The fill level read must lie between the bounds the queue could have held in the four ring cycles before the byte was replaced: at least 1 while ``det_tvalid`` stayed high, at most the records not yet taken, no lower than the previous read less the pops since, and exactly the records not yet taken once STATUS has reported idle after the last sample. The flags are checked against the same bounds a cycle wider.
+
+The interface note does not say whether a table word whose commit is followed by a ring reset before its acknowledge returns is written. After a ring reset in a table load the bench therefore writes the word in flight again, which the specification allows, and checks that every other word and the read-back address survive.
+
+Not covered by the bench:
+
+- ``pix_tready`` staying low from the last sample of a level until it is idle, since idle cannot be seen exactly at the ports.
+- A table commit refused only because the previous word is not yet acknowledged, since ring frames cannot pace words faster than the acknowledge. It is reached only through the core reset in ``core_reset``.
+- A read of the fill level exactly during a change of several bits. Register-level simulation has no skew between bits, so DR-4 rests on the bounds above and on the crossing check in sign-off.

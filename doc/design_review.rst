@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reads that had no part in writing it: ordinary operation, limits and errors, the area, timing and power budgets, and two later reads of the finished plan. Each finding below has its failing case, the fix now in the specification, and the bench run, assertion or flow run that shows it. Bench runs are named by their ``+test=`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The gradient of line y needs line y + 1, so the last line of a level never closes its cell row. Every height that is a multiple of 8 loses its bottom window row, and a 48x96 level loses its only window.
+     - serious
+     - After the last programmed line the gradient unit runs one more line with ``pix_tready`` low, reading line H - 1 back from LB.
+     - ``small`` (48x96), ``tall`` (720 lines), ``workload`` (160 lines): every window row against the model
+   * - DR-2
+     - The final update of a strip runs during the next position. After a level's last strip there is none, so a lone level never emits its last records and the throughput figure reads high. A late update could also take the next level's index.
+     - serious
+     - One drain position with every lane masked after each level's last strip. Level index and geometry travel with each update.
+     - ``small`` (lone level), ``odd`` (back-to-back levels of different width), ``workload`` figure
+   * - DR-3
+     - An address register ahead of the bank adds an edge to the table latency, past the five-edge limit.
+     - moderate
+     - Bank address and read enable come from the sequencer's next-state logic. Latency is counted from the bank's sampling edge.
+     - latency assertion in ``hog_sequencer``, live in every bench run
+   * - DR-4
+     - The queue fill level crossing bit by bit can read 15 or 0 during a move from 7 to 8.
+     - moderate
+     - The fill level crosses Gray-coded.
+     - ``status``: QUEUE read over the ring while records flow, every value within the true range
+   * - DR-5
+     - A ring reset just after a table word commits tears the held address, and after an odd number of words it leaves request and acknowledge out of step so the next word is never written. The same reset during the configuration copy tears a width.
+     - serious
+     - Held word, address, valid flag and configuration registers are not reset by ``ring_rst_n``. The core toggles its acknowledge on every request change and writes only when the valid flag is set.
+     - ``ring_reset``: ring reset at each cycle offset of a table transfer and of the configuration copy, tables then checked through scores
+   * - DR-6
+     - A ring reset in mid-frame makes the stop forward the frame's tail as a new frame that later stops parse.
+     - serious
+     - After its reset the stop keeps ``ring_out_valid`` low and ignores ``ring_in`` until one idle input cycle.
+     - ``ring_reset``: downstream ring model sees no second frame
+   * - DR-7
+     - Table words cannot wait in the stop during a core reset, so words are lost silently.
+     - serious
+     - A commit while the previous word is unacknowledged, or while ``core_ready`` is 0, is refused. The address does not advance and ``write_refused`` is set.
+     - ``core_reset``: core reset during a table load, flag and read-back address checked, reload, scores checked
+   * - DR-8
+     - With the full queue as the only stall, a slow pixel source lets the lanes score stale shadow registers.
+     - serious
+     - The scorer also waits at a strip boundary until the next strip is in the shadow registers, after a drain position.
+     - ``gaps``: ``pix_tvalid`` duty down to 30% with long pauses, all records bit-exact
+   * - DR-9
+     - After a ring reset in mid-level the host's enable set is accepted while the core is busy, and the core copies reset values into the running level.
+     - serious
+     - The copy happens only while the core is idle. An enable set, configuration write or table write while the core is busy is refused.
+     - ``refused``: ring reset in mid-level, then reprogramming at once, the level in progress still matches
+   * - DR-10
+     - A rotated SRAM turns its Metal4 supply stripes parallel to Metal5, and no strap can reach them.
+     - serious
+     - No macro is rotated. Each SRAM gets a Metal5 strap within 38.8 um of its pin edge.
+     - signoff ``grid`` and ``macros``; the CI floorplan check holds every macro to R0 or MX
+   * - DR-11
+     - With ``scan_en`` held in both modes, no mode times the scan enable tree.
+     - serious
+     - ``scan_en`` is held at 0 only in ``func`` and is free with a half-period input delay in ``shift``.
+     - signoff timing in ``shift``; the early run in CI
+   * - DR-12
+     - The interpolation (subtract, 9x5 product and add) nearly fills the cycle at the slow corner, beside the bank read.
+     - moderate
+     - One carry-save form for ``32 knot + diff t``, over two registered stages.
+     - placed timing at the slow corner, interpolation path listed in the run record
+   * - DR-13
+     - Bank inputs need up to 1.05 ns of hold at the slow corner, more than a register next to the pin gives.
+     - moderate
+     - Bank clock pins are fed ahead of the register leaves, and hold repair does the rest.
+     - hold at both corners after the clock tree; the skew script reports the bank clock offset
+   * - DR-14
+     - Counting the scan flops gives more cell area than the plan's first estimate, so the planned core is too small.
+     - moderate
+     - The outline is computed from the trial scan netlist.
+     - floorplan run and its utilization figure
+   * - DR-15
+     - With a fixed packing of the accumulator words, a lane sum could cross the whole accumulator width.
+     - moderate
+     - Words are packed by strip at fixed bit positions, so the only rotation is the ``wc`` shift of 0 to 4 lanes.
+     - shift-network path in the placed timing report
+   * - DR-16
+     - The east column would hold the queue and the ring stop at well above the average density.
+     - moderate
+     - The queue sits at the east end of the lane band. The column holds only the ring stop and the output registers.
+     - placement density map of the first floorplan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With ``det_tready`` low and every window reported, two strips fill the queue. The drain that precedes a wait performs the next final update, for which there is no room.
+     - serious
+     - Every final update, drains included, first checks for LANES free entries. Without them the scorer freezes with the position-54 sums held and runs no drain.
+     - ``gaps``: queue case with ``det_tready`` held low for long stretches, every record checked
+   * - R2-2
+     - An asynchronous core reset moves the table bank address between clock edges while the banks are read, which can disturb stored words that are then reused.
+     - serious
+     - The core reset is synchronized on both edges, so every flop that reaches a memory pin changes only at a clock edge. ``clk`` must run during reset.
+     - ``core_reset`` and ``resets``: scores after resets at random cycles; the reset synchronizer structure in signoff ``crossings``
+   * - R2-3
+     - A core reset just after an odd or even table word leaves the core's request copy equal to the new request, so the word is never written while the stop counts it as written.
+     - serious
+     - After every core reset the core writes the held word once if it is valid and aligns its acknowledge before raising ``core_ready``.
+     - ``core_reset``: core reset at random cycles of a word crossing, both word-count parities
+   * - R2-4
+     - After an odd number of words, a ring reset alone returns the request to 0, and the core writes the stale held word into a bank that is being read.
+     - serious
+     - The stop clears the held valid flag when the matching acknowledge returns, and the ring reset does not touch it.
+     - ``ring_reset``: 1,981 words, then a ring reset while scoring, scores unchanged
+   * - R2-5
+     - Configuration writes accepted while enabled and idle can be copied half-updated after a core reset.
+     - moderate
+     - Configuration writes are refused whenever ``enable`` is 1 as well as whenever the core is busy.
+     - ``refused``: configuration burst while enabled and idle is refused
