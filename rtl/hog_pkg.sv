@@ -2,7 +2,7 @@
 package hog_pkg;
 
   // SCORER
-  localparam int LANES = 8;                 // blocks scored side by side, 6 to 12
+  localparam int LANES = 6;                 // blocks scored side by side, 6 to 12
   localparam int POSITIONS = 55;            // block positions in a window, 11 rows by 5 columns
   localparam int WORDS_PER_POSITION = 18;   // table words per position and bank
   localparam int CYCLES_PER_STRIP = POSITIONS * WORDS_PER_POSITION;
