@@ -17,6 +17,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 .DEFAULT_GOAL := place
 .PHONY: synth scan floorplan pdn place check_floorplan clean_flow
+.PHONY: stitch cts groute droute final gds picture signoff
 
 # Each stage keeps its log and fails with its last lines shown.
 define run_stage
@@ -55,5 +56,80 @@ check_floorplan: $(BUILD)/placed.odb
 	$(call run_stage,check_floorplan,$(OPENROAD) flow/check_floorplan.tcl)
 	@cat $(BUILD)/reports/check_floorplan.txt
 
+# Scan chains are stitched by location on the placed design, ahead of the clock tree.
+stitch: $(BUILD)/stitched.odb
+$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/scan_stitch.tcl $(KIT_SETTINGS) constraints/func.sdc
+	$(call run_stage,stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_shift_summary.txt
+$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(KIT_SETTINGS) $(SDC)
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+$(BUILD)/reports/cts_shift_summary.txt: $(BUILD)/cts.odb flow/report_mode.tcl constraints/shift.sdc
+	$(call run_stage,cts_shift,MODE=shift STAGE=cts $(OPENROAD) flow/report_mode.tcl)
+
+groute: $(BUILD)/groute.odb $(BUILD)/reports/groute_shift_summary.txt
+$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/global_route.tcl $(KIT_SETTINGS) $(SDC)
+	$(call run_stage,groute,$(OPENROAD) flow/global_route.tcl)
+$(BUILD)/reports/groute_shift_summary.txt: $(BUILD)/groute.odb flow/report_mode.tcl constraints/shift.sdc
+	$(call run_stage,groute_shift,MODE=shift STAGE=groute $(OPENROAD) flow/report_mode.tcl)
+
+# Detailed routing runs on 8 threads.
+ROUTE_THREADS ?= 8
+droute: $(BUILD)/routed.odb
+$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/detail_route.tcl $(KIT_SETTINGS)
+	$(call run_stage,droute,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/detail_route.tcl)
+
+# The final database, DEF and netlist are written before extraction, which would drop the router's patches.
+final: $(BUILD)/final.odb $(BUILD)/reports/final_shift_summary.txt
+$(BUILD)/final.odb: $(BUILD)/routed.odb flow/final.tcl $(KIT_SETTINGS) $(SDC)
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+$(BUILD)/reports/final_shift_summary.txt: $(BUILD)/final.odb flow/report_mode.tcl constraints/shift.sdc
+	$(call run_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
+
+PYTHON ?= python3
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds)
+
+# Layout pictures of the placed and the routed design
+picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
+$(BUILD)/placed.def: $(BUILD)/cts.odb flow/export_def.tcl
+	$(call run_stage,placed_def,STAGE=cts DEF=$(BUILD)/placed.def $(OPENROAD) flow/export_def.tcl)
+$(BUILD)/reports/placed.png: $(BUILD)/placed.def flow/picture.py
+	$(call run_stage,picture_placed,$(PYTHON) flow/picture.py $(BUILD)/placed.def $@)
+$(BUILD)/reports/routed.png: $(BUILD)/final.gds flow/picture.py
+	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final.gds $@)
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/hog_detector.toml
+
 clean_flow:
-	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/reports $(BUILD)/logs
+	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/reports $(BUILD)/logs
+
+# VERIFICATION AND CI
+# Each signoff run gets its own output folder, since a run empties it first.
+SIGNOFF_CONFIG := signoff/hog_detector.toml
+SIGNOFF_JOBS ?= 8
+
+cases:
+	python3 model/make_cases.py
+	python3 model/check_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
+
+early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+ci:
+	$(MAKE) cases
+	git diff --exit-code -- tests/cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+	$(MAKE) place check_floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
+	@echo "ci: 5 passed, 0 failed"
+
+.PHONY: cases bench mutants early ci

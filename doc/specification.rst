@@ -152,7 +152,7 @@ The strip takes 990 cycles, including the last strip of a row that has fewer tha
 
 After the last strip of a level the scorer always runs the drain position, after the same queue check. The level index and geometry travel with each update, so a drained update never takes another level's. A level is idle when its drain is done and its records are in the queue.
 
-At LANES = 8 a 1280x720 level has 20 x 89 = 1,780 strips, or 17.6 ms at 100 MHz. A four-levels-per-octave pyramid is about 3.4 times the base level, so a 720p15 pyramid loads the core about 90%.
+LANES is 6, set from trial synthesis to come nearest the planned 32,000 cells. A 1280x720 level then has 27 x 89 = 2,403 strips, or 23.8 ms at 100 MHz. A four-levels-per-octave pyramid is about 3.4 times the base level, so the core scores about 12.4 such 720p frames a second at full load (15 at the planned 8 lanes, where a 720p15 pyramid loads the core about 90%).
 
 Unit boundaries
 ---------------

@@ -33,7 +33,7 @@ The top-level testbench ``tb/hog_detector_tb.sv`` sees the detector only at its 
 
 ``clk`` runs at ``+period_ns`` (10 ns unless given) and ``ring_clk`` at 40 ns with a random phase. Every reset the bench applies is 320 ns long, the specification's minimum, and starts at a random time. Inputs change at falling edges and outputs are sampled at rising edges. The bench plays the rest of the ring: ``tb/hog_ring_monitor.sv`` checks every byte on ``ring_out`` against the ``ring_in`` byte of the cycle before, and fails when an output frame starts in the middle of an input frame. The bench also checks that ``pix_tready`` and ``det_tvalid`` are low from the third ``clk`` edge of a core reset, and that a record waiting at the port never changes.
 
-Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned.
+Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take about 12 s together in Verilator, inside the 40 s that sign-off allows.
 
 .. list-table::
    :header-rows: 1

@@ -99,7 +99,7 @@ module hog_gradient
   logic [1:0]  slot_full;
   logic [1:0]  slot_release;
   logic        fill_slot;
-  logic [31:0] slot_word [2];
+  logic [1:0][31:0] slot_word;
   logic        slot_set;
   logic [1:0]  slot_full_next;
   logic        fill_slot_next;
@@ -254,9 +254,15 @@ module hog_gradient
     end
   end
 
+  // Each byte has its own enable: a variable part-select write into a word
+  // of an array is read differently by the synthesis front end.
   always_ff @(posedge clk) begin
-    if (level_transfer && sample_needs_slot) begin
-      slot_word[fill_slot][8 * in_x[1:0] +: 8] <= pix_tdata;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int column = 0; column < 4; column++) begin
+        if (level_transfer && sample_needs_slot && fill_slot == 1'(slot) && in_x[1:0] == 2'(column)) begin
+          slot_word[slot][8 * column +: 8] <= pix_tdata;
+        end
+      end
     end
   end
 

@@ -55,3 +55,10 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# MUTANTS
+# A mutant on the kit cell's clock pin only inserts a zero-delay gate in the clock
+# path, which turns the gated registers' capture into a simulation race.
+[[mutants.keep]]
+module = "hog_clock_gate"
+reason = "the wrapper holds only the kit's clock gate cell, whose clock pin is a clock net"
