@@ -225,6 +225,44 @@ Crossings, all through ``hog_sync``:
 - The configuration (threshold and the geometry table) is copied by the core at the synchronized rising edge of ``enable``, and after a core reset if ``enable`` is 1. The stop refuses configuration writes while ``enable`` is 1 or the core is busy, so the copied data is static.
 - Status bits (idle, core ready, sticky errors, queue flags) cross one bit at a time as levels. The queue fill level crosses Gray-coded, since it moves by at most one a cycle.
 
+Floorplan
+---------
+
+The die is 1.5:1 with the long side horizontal, and the core is the die less a uniform 30.24 um margin for the supply ring (a whole number of rows and sites). The core area makes the standard cells of the scan netlist and the seven macros fill 48% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells of the scan netlist (LANES = 6)
+     - 807,370 um2
+   * - macros (five 512x64 at 784.48 x 191.34 um, two 1024x64 at 784.48 x 336.46 um)
+     - 1,278,404 um2
+   * - core
+     - 2,570.40 x 1,693.44 um, 4.353 mm2
+   * - die
+     - 2,630.88 x 1,753.92 um, 4.614 mm2
+   * - utilization at the floorplan
+     - 47.9%
+
+These are the trial figures of run 02 in runs/. The outline is fixed at RTL freeze.
+
+The macros sit flush with the core edges with their pins facing the logic. CH0 (R0), TB0 (R0) and TB1 (R0) form the top row, LB (MX), WA0 (MX) and WA1 (MX) the bottom row, and CH1 (MX) faces CH0 across the front-end logic in the west column. No macro is rotated, so every SRAM's Metal4 supply stripes stay vertical and are crossed by the horizontal Metal5 straps. Each macro has a 40 um keep-out on its pin side and 10 um elsewhere, and soft blockages keep logic out of the macro mouths. The lanes fill the band between the table banks and the accumulator banks, so data flows north to south from the table pins to the accumulator pins. The ring stop and the ring pins sit in the north-east, the detection pins on the east edge, the pixel pins on the west edge beside LB, and the clock, reset and scan pins on the south edge.
+
+The grid has Metal1 rails, horizontal Metal5 straps with macro grids over each SRAM (one strap within 38.8 um of each SRAM's pin edge, where its supply stubs end), vertical TopMetal1 straps, and horizontal TopMetal2 straps that are the block's supply pins. TopMetal2 lines wider than 5 um keep 5 um apart (the kit's TM2.bR). Signals route on Metal1 to TopMetal1.
+
+Budgets
+-------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the setup uncertainty of 0.3 ns.
+
+- Bank read: the 1024-word bank drives its output 7.73 ns after its clock at the placed load. With 5% OCV (8.12 ns), 0.3 ns of uncertainty and 0.37 ns of scan-flop setup, 1.21 ns is left for the wire to the capture register and the skew between the bank clock and the register clock. Placement measured 1.26 ns of slack.
+- Interpolation: the slope register to value register path (9-bit slope times the 5-bit fraction, added to 32 times the knot) arrives at 5.35 ns, 3.78 ns inside the cycle, so the spare pipeline edge is not used.
+- Latency: five edges from the banks' sampling edge to the lane sum register, the limit.
+- Bank hold: bank inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one. The bank clock pins are fed ahead of the register leaves and hold repair covers the rest.
+- Reset length: 320 ns is 8 ring_clk cycles and 32 clk cycles. The core reset reaches the core two clk edges after rst_n falls, and the ring reset reaches the stop at once and leaves two ring_clk edges after ring_rst_n rises. After a core reset the configuration unit takes four clk cycles to rewrite the held word and align its acknowledge before core_ready rises.
+
 Scan and clock gating
 ---------------------
 
