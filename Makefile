@@ -127,9 +127,9 @@ early: $(BUILD)/placed.odb
 ci:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
 	$(MAKE) place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 .PHONY: cases bench mutants early ci
