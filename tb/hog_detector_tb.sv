@@ -13,6 +13,8 @@ module hog_detector_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_NS = 320.0;                       // the specification's minimum reset length
   localparam int RING_SETTLE = 6;                         // ring cycles from a ring reset to the next frame
+  localparam int PACE_MARGIN = 9;                         // paced source: cycles a block row lags the scorer
+  localparam int FINAL_UPDATE_LEAD = 5;                   // core reset this many cycles before a strip's records
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -41,6 +43,7 @@ module hog_detector_tb;
   // SOURCE AND SINK MODES
   localparam int PIXEL_ALWAYS = 0;
   localparam int PIXEL_GAPS = 1;
+  localparam int PIXEL_PACED = 2;         // one block row of samples every pace_cycles
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
@@ -200,6 +203,9 @@ module hog_detector_tb;
   int         pause_left = 0;
   int         duty_percent = 100;
   int         duty_left = 0;
+  int         pace_cycles = 0;
+  int         pace_start = 0;
+  int         pace_row_samples = 1;
 
   // RECORD SINK
   int         ready_mode = READY_ALWAYS;
@@ -908,6 +914,9 @@ module hog_detector_tb;
     if (pixel_mode == PIXEL_ALWAYS) begin
       return 1'b0;
     end
+    if (pixel_mode == PIXEL_PACED) begin
+      return cycle < pace_start + int'(longint'(sample) * pace_cycles / pace_row_samples);
+    end
     if (pause_left > 0) begin
       pause_left--;
       return 1'b1;
@@ -946,6 +955,8 @@ module hog_detector_tb;
     first_wait = start_now;
     aborted = 1'b0;
     resets_at_start = core_resets;
+    pace_start = cycle;
+    pace_row_samples = 8 * width;
     foreach (pause_at[k]) begin
       pause_at[k] = (pixel_mode == PIXEL_GAPS) ? rand_range(1, total - 1) : -1;
     end
@@ -1134,7 +1145,7 @@ module hog_detector_tb;
     int budget;
     budget = 200000;
     for (int level = first; level <= last; level++) begin
-      budget += level_width[level] * level_height[level] * ((pixel_mode == PIXEL_GAPS) ? 5 : 2);
+      budget += level_width[level] * level_height[level] * ((pixel_mode != PIXEL_ALWAYS) ? 5 : 2);
       budget += level_strips(level) * 1100 * ((ready_mode == READY_STALLS) ? 6 : 2);
       if (ready_mode == READY_STALLS) begin
         budget += level_record_count[level] * 1200;
@@ -1223,6 +1234,48 @@ module hog_detector_tb;
       first = last + 1;
     end
   endtask
+
+  // STRIP CADENCE
+  // With det_tready high the records of a strip leave as its lanes are scanned, so the first record of each strip
+  // less its lane gives the strip's start. A strip takes CYCLES_PER_STRIP cycles, and a wait for the next strip comes
+  // after a whole drain position, so consecutive starts are either exactly one strip apart or at least one strip and
+  // one position apart.
+  function automatic int check_strip_cadence(input int level, input string what);
+    int strips_per_row;
+    int record;
+    int column;
+    int strip;
+    int last_strip;
+    int start;
+    int last_start;
+    int interval;
+    int waits;
+    strips_per_row = (level_width[level] / 8 - 1 + LANES - 1) / LANES;
+    last_strip = -1;
+    last_start = 0;
+    waits = 0;
+    for (record = level_record_first[level]; record < level_record_first[level] + level_record_count[level];
+         record++) begin
+      column = int'(case_expected[record][43:32]);
+      strip = (int'(case_expected[record][55:44]) + 10) * strips_per_row + (column + 4) / LANES;
+      if (strip != last_strip) begin
+        start = record_cycle[record] - (column + 4) % LANES;
+        if (last_strip >= 0 && strip == last_strip + 1) begin
+          interval = start - last_start;
+          if (interval != CYCLES_PER_STRIP && interval < CYCLES_PER_STRIP + WORDS_PER_POSITION) begin
+            fail($sformatf("%s: strip %0d started %0d cycles after the strip before, neither %0d nor a drain of %0d %s",
+                           what, strip, interval, CYCLES_PER_STRIP, WORDS_PER_POSITION, "cycles and a wait"));
+          end
+          if (interval != CYCLES_PER_STRIP) begin
+            waits++;
+          end
+        end
+        last_strip = strip;
+        last_start = start;
+      end
+    end
+    return waits;
+  endfunction
 
   // ===========================================================================================================
   // QUEUE READS
@@ -1420,6 +1473,9 @@ module hog_detector_tb;
         interval_sum += last_cycle - first_cycle;
       end
     end
+    if (check_strip_cadence(0, "workload") != 0) begin
+      fail("the scorer waited at a strip boundary with the source always valid");
+    end
     if (intervals > 0) begin
       figure = (interval_sum + intervals - 1) / intervals;
       $display("FIGURE cycles_per_strip %0d", figure);
@@ -1450,6 +1506,7 @@ module hog_detector_tb;
   // GAPS
   task automatic run_gaps();
     int full_reads;
+    int waits;
     cycle_limit = 2500000;
     load_case(case_exists("sweep") ? "sweep" : "basic");
     bring_up();
@@ -1485,6 +1542,21 @@ module hog_detector_tb;
     wait_idle("queue case");
     if (group_end(0) + 1 < case_level_count) begin
       fail("case queue must be one group of levels");
+    end
+
+    // SOURCE JUST SLOWER THAN THE SCORER
+    // A block row of samples arrives every strip row plus PACE_MARGIN cycles, so the scorer waits a little at the
+    // start of every block row and each of those waits follows a drain position.
+    load_case("workload");
+    program_levels(0, 0);
+    pixel_mode = PIXEL_PACED;
+    ready_mode = READY_ALWAYS;
+    pace_cycles = (level_width[0] / 8 - 1 + LANES - 1) / LANES * CYCLES_PER_STRIP + PACE_MARGIN;
+    run_levels(0, 0, "source paced just below the scorer");
+    waits = check_strip_cadence(0, "source paced just below the scorer");
+    note($sformatf("paced source: %0d waits at strip boundaries", waits));
+    if (waits == 0) begin
+      fail("the paced source never made the scorer wait at a strip boundary");
     end
   endtask
 
@@ -1625,6 +1697,26 @@ module hog_detector_tb;
     expect_refused(what);
   endtask
 
+  // TABLE_ADDRESS and TABLE_DATA bytes 0 to 6 are never refused, so they leave write_refused clear while busy.
+  task automatic accepted_while_busy(input string what);
+    logic [7:0] data [$];
+    logic [7:0] status;
+    int address;
+    address = rand_range(0, TABLE_ADDRESSES - 1);
+    set_table_address(address);
+    for (int b = 0; b < 7; b++) begin
+      data.push_back(8'(prng()));
+    end
+    ring_write(REG_TABLE_DATA, data);
+    read_status(status);
+    if (status[WRITE_REFUSED]) begin
+      fail($sformatf("%s: write_refused is set (STATUS %02h)", what, status));
+    end
+    expect_value(REG_TABLE_ADDRESS, 2, 32'(address), what);
+    expect_value(REG_TABLE_DATA + 16'd4, 3, {8'd0, data[6], data[5], data[4]}, what);
+    expect_busy(what);
+  endtask
+
   task automatic run_refused();
     logic [7:0] status;
     int address;
@@ -1655,6 +1747,7 @@ module hog_detector_tb;
     expect_levels(0, 0);
     start_pixels(0, 0, 1'b0);
     clk_cycles(level_width[0] * 4);
+    accepted_while_busy("TABLE_ADDRESS and TABLE_DATA writes while enabled and busy");
     write_threshold(host_threshold ^ 20'h0F0F0);
     write_value(REG_GEOMETRY + 16'(4 * level_index[0]), 4, 32'h0060_0040);
     check_configuration("configuration writes while enabled and busy");
@@ -1786,6 +1879,10 @@ module hog_detector_tb;
   task automatic run_core_reset();
     int level;
     int budget;
+    int strip_start;
+    int strip_index;
+    int last_start;
+    int last_index;
     cycle_limit = 2500000;
     load_case(case_exists("workload") ? "workload" : "basic");
     level = 0;
@@ -1837,6 +1934,77 @@ module hog_detector_tb;
     wait_pixels(budget, "level after the core reset");
     wait_records(budget, "level after the core reset");
     wait_idle("level after the core reset");
+
+    // IN A STRIP'S FINAL UPDATE
+    // With det_tready high and the source ahead, strips start one strip time apart, so the next strip's records are
+    // due at a known cycle. The reset falls just before them, while their final update runs, and the discarded level
+    // must send no record afterwards.
+    ready_mode = READY_ALWAYS;
+    expect_levels(level, level);
+    start_pixels(level, level, 1'b0);
+    strip_start = -1;
+    strip_index = -1;
+    forever begin
+      last_start = strip_start;
+      last_index = strip_index;
+      wait_strip_start(level, budget, strip_start, strip_index);
+      if (last_index >= 0 && strip_index == last_index + 1 && strip_start - last_start == CYCLES_PER_STRIP) begin
+        break;
+      end
+    end
+    while (cycle < strip_start + CYCLES_PER_STRIP - FINAL_UPDATE_LEAD) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    note($sformatf("core reset %0d cycles before the records of strip %0d are due", FINAL_UPDATE_LEAD,
+                   strip_index + 1));
+    fork
+      apply_reset(RESET_CORE, RESET_NS);
+      begin
+        repeat (3) @(posedge clk);
+        expect_next = level_record_first[level];
+        expect_end = expect_next;
+      end
+    join
+    wait_pixels(100, "source stop at the core reset in a final update");
+    repeat (2000) begin
+      @(posedge clk);
+      if (det_tvalid !== 1'b0) begin
+        fail("det_tvalid is high after a core reset, before any level was sent again");
+        break;
+      end
+    end
+    wait_idle("core reset in a final update");
+  endtask
+
+  // Waits for the first record of a new strip, and gives the strip's start as its first record's cycle less its lane.
+  task automatic wait_strip_start(input int level, input int limit_cycles, output int start, output int strip);
+    int taken;
+    int column;
+    int strips_per_row;
+    int waited;
+    strips_per_row = (level_width[level] / 8 - 1 + LANES - 1) / LANES;
+    taken = expect_next;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail("no record arrived while waiting for the next strip");
+        $finish;
+      end
+      if (expect_next > taken) begin
+        column = int'(case_expected[taken][43:32]);
+        if (taken == level_record_first[level] ||
+            case_expected[taken][55:44] != case_expected[taken - 1][55:44] ||
+            (column + 4) / LANES != (int'(case_expected[taken - 1][43:32]) + 4) / LANES) begin
+          start = record_cycle[taken] - (column + 4) % LANES;
+          strip = (int'(case_expected[taken][55:44]) + 10) * strips_per_row + (column + 4) / LANES;
+          return;
+        end
+        taken++;
+      end
+    end
   endtask
 
   // RING RESET
@@ -2128,6 +2296,7 @@ module hog_detector_tb;
 
   // REGISTERS AND QUEUE LEVEL
   task automatic run_status();
+    int byte_order [64];
     logic [7:0] data [$];
     logic [7:0] frame [$];
     logic [7:0] returned [$];
@@ -2183,6 +2352,45 @@ module hog_detector_tb;
     end
     write_geometry_all();
     check_configuration("GEOMETRY read-back");
+
+    // GEOMETRY ONE BYTE A FRAME
+    // Every byte is a register byte of its own, so single-byte frames in random order must build the same entries.
+    for (int level = 0; level < 16; level++) begin
+      host_width[level] = host_width[level] ^ int'({3'(rand_range(1, 7)), 8'(rand_range(1, 255))});
+      host_height[level] = host_height[level] ^ int'({2'(rand_range(1, 3)), 8'(rand_range(1, 255))});
+    end
+    for (int i = 0; i < 64; i++) begin
+      byte_order[i] = i;
+    end
+    for (int i = 63; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rand_range(0, i);
+      swap = byte_order[i];
+      byte_order[i] = byte_order[j];
+      byte_order[j] = swap;
+    end
+    foreach (byte_order[i]) begin
+      logic [31:0] entry;
+      entry = {6'd0, 10'(host_height[byte_order[i] / 4]), 5'd0, 11'(host_width[byte_order[i] / 4])};
+      write_value(REG_GEOMETRY + 16'(byte_order[i]), 1, 32'(entry[8 * (byte_order[i] % 4) +: 8]));
+    end
+    check_configuration("GEOMETRY written one byte a frame in random order");
+
+    // Highest byte first, so a byte write that touched another byte of its entry would show.
+    for (int level = 0; level < 16; level++) begin
+      host_width[level] = host_width[level] ^ int'({3'(rand_range(1, 7)), 8'(rand_range(1, 255))});
+      host_height[level] = host_height[level] ^ int'({2'(rand_range(1, 3)), 8'(rand_range(1, 255))});
+      if (host_height[level] / 256 == host_width[level] % 4) begin
+        host_height[level] = host_height[level] ^ 512;
+      end
+    end
+    for (int i = 63; i >= 0; i--) begin
+      logic [31:0] entry;
+      entry = {6'd0, 10'(host_height[i / 4]), 5'd0, 11'(host_width[i / 4])};
+      write_value(REG_GEOMETRY + 16'(i), 1, 32'(entry[8 * (i % 4) +: 8]));
+    end
+    check_configuration("GEOMETRY written one byte a frame, highest byte first");
     write_value(REG_TABLE_ADDRESS, 2, 32'hFFFF);
     expect_value(REG_TABLE_ADDRESS, 2, 32'h07FF, "TABLE_ADDRESS read-back");
     write_value(REG_TABLE_DATA, 4, 32'h3322_1100);
@@ -2226,8 +2434,29 @@ module hog_detector_tb;
     write_value(REG_CONTROL, 1, 32'hFF);
     expect_value(REG_CONTROL, 1, 32'h01, "CONTROL after writing FF");
     expect_value(REG_STATUS, 1, 32'h03, "STATUS after the enable set");
+
+    // WRITES THAT ARE NEVER REFUSED
+    // With the enable set, TABLE_ADDRESS, TABLE_DATA bytes 0 to 6, a second enable set and read-only or unused
+    // addresses take their writes, or ignore them, without write_refused.
+    write_value(REG_TABLE_ADDRESS, 2, 32'h0000_0536);
+    data = {};
+    for (int b = 0; b < 7; b++) begin
+      data.push_back(8'h91 + 8'h22 * 8'(b));
+    end
+    ring_write(REG_TABLE_DATA, data);
+    write_value(REG_CONTROL, 1, 32'h01);
+    write_value(REG_ID, 4, 32'h0000_0000);
+    write_value(REG_STATUS, 3, 32'hFF_FFFF);
+    write_value(16'h000B, 4, 32'hFFFF_FFFF);
+    write_value(16'h0060, 4, 32'hFFFF_FFFF);
+    expect_value(REG_STATUS, 1, 32'h03, "STATUS after writes that are never refused, enable set");
+    expect_value(REG_CONTROL, 1, 32'h01, "CONTROL after a second enable set");
+    expect_value(REG_TABLE_ADDRESS, 2, 32'h0536, "TABLE_ADDRESS written with the enable set");
+    expect_value(REG_TABLE_DATA, 4, 32'hF7D5_B391, "TABLE_DATA bytes 0 to 3 written with the enable set");
+    expect_value(REG_TABLE_DATA + 16'd4, 3, 32'h005D_3B19, "TABLE_DATA bytes 4 to 6 written with the enable set");
     write_value(REG_CONTROL, 1, 32'h00);
     expect_value(REG_CONTROL, 1, 32'h00, "CONTROL after clearing");
+    expect_value(REG_STATUS, 1, 32'h03, "STATUS after clearing the enable");
 
     // No start of level is taken while the enable is clear.
     pixel_mode = PIXEL_ALWAYS;

@@ -31,6 +31,15 @@ module hog_ring_monitor (
   logic drop_allowed = 1'b1;
   int   released_edges = 0;
 
+  // RESET ASSERTION
+  // The ring reset is asserted asynchronously, so ring_out_valid is already low at the first ring_clk edge after
+  // ring_rst_n falls, and stays low while it is held.
+  realtime reset_fall_time = 0.0;
+
+  always @(negedge ring_rst_n) begin
+    reset_fall_time = $realtime;
+  end
+
   // COUNTS
   int error_count = 0;
   int frame_count = 0;
@@ -47,6 +56,9 @@ module hog_ring_monitor (
   endfunction
 
   always @(posedge ring_clk) begin
+    if (active && ring_rst_n === 1'b0 && $realtime > reset_fall_time && ring_out_valid !== 1'b0) begin
+      report("ring_out_valid is high at a ring_clk edge while ring_rst_n is low");
+    end
     if (ring_rst_n !== 1'b1) begin
       drop_allowed = 1'b1;
       released_edges = 0;
