@@ -84,10 +84,10 @@ proc check_constraints {stage} {
     if {$name eq ""} {
       continue
     }
-    if {[string match "*input ports missing set_input_delay*" $kind] && $name in $asynchronous_inputs} {
+    if {[string match "*input port* missing set_input_delay*" $kind] && $name in $asynchronous_inputs} {
       continue
     }
-    if {[string match "*unconstrained endpoints*" $kind]} {
+    if {[string match "*unconstrained endpoint*" $kind]} {
       set pin [sta::find_pin $name]
       if {[string match */SCD $name] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
         continue
@@ -171,4 +171,15 @@ proc check_supplies {{placed 1}} {
     check_power_grid -net $net {*}$scope -error_file $::build/reports/grid_$net.rpt
   }
   puts "supplies: every supply pin connected, VDD and VSS grids pass"
+}
+
+# Functional constraints hold scan_en at 0, and a constant net gets no repair. After the tree the flow frees it
+# against the mean register arrival, so that hold repair covers the shift paths along the chains. Its arrival at the
+# ring flops is bounded by one shift period, as in the shift constraints.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set core_edge [at_mean_arrival clk]
+  set_input_delay {*}$core_edge -max 5.0 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 }

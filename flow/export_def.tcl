@@ -1,0 +1,4 @@
+source flow/setup.tcl
+
+read_db $build/$::env(STAGE).odb
+write_def $::env(DEF)
