@@ -225,6 +225,8 @@ Crossings, all through ``hog_sync``:
 - The configuration (threshold and the geometry table) is copied by the core at the synchronized rising edge of ``enable``, and after a core reset if ``enable`` is 1. The stop refuses configuration writes while ``enable`` is 1 or the core is busy, so the copied data is static.
 - Status bits (idle, core ready, sticky errors, queue flags) cross one bit at a time as levels. The queue fill level crosses Gray-coded, since it moves by at most one a cycle.
 
+The block is hardened as one flat level with no partitions, so there is no timing across a hierarchy to check beyond the block's own sign-off, which times every path in both modes. The constraints set no clock-path transition limit, and clock-pin slew is held to the kit's Liberty limits like every other pin.
+
 Floorplan
 ---------
 

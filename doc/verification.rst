@@ -58,16 +58,16 @@ Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, wh
      - Case ``odd``: three levels of different sizes, none a multiple of 8, sent back to back with random ``det_tready`` gaps.
      - DR-2
    * - ``gaps``
-     - Case ``sweep`` with ``pix_tvalid`` at duties from 30% to 100% and three long pauses a level, and random ``det_tready`` gaps with long stalls. Then case ``queue`` (every window reported) with ``det_tready`` low for 3,000 to 12,000 cycles at a time and a stalling source, while QUEUE is read continuously. The run fails unless a read shows the queue almost full.
+     - Case ``sweep`` with ``pix_tvalid`` at duties from 30% to 100% and three long pauses a level, and random ``det_tready`` gaps with long stalls. Then case ``queue`` (every window reported) with ``det_tready`` low for 3,000 to 12,000 cycles at a time and a stalling source, while QUEUE is read continuously. The run fails unless a read shows the queue almost full. Last, case ``workload`` with a paced source that delivers a block row of samples every strip row plus 9 cycles: the scorer must wait at some strip boundaries, and each wait must follow a whole drain position.
      - DR-8, R2-1
    * - ``errors``
      - Case ``basic``: samples before any start of level, a core reset that clears the stream error bits, a level with ``pix_tlast`` early and missing, a level with a start of level inside it, and levels of 40x120 and 48x721 followed at once by a good level. Each sets only its own sticky bit, the bad levels give no record, and every good level matches.
      - stream errors
    * - ``refused``
-     - Case ``basic``: THRESHOLD, GEOMETRY, a table commit and a configuration burst while enabled and idle, then THRESHOLD, GEOMETRY, a table commit and an enable set while busy. Each sets ``write_refused`` and leaves its register, and ``TABLE_ADDRESS`` keeps its value. A ring reset in mid-level is followed at once by reprogramming. The level in progress matches, and a level after a partial reload matches.
+     - Case ``basic``: THRESHOLD, GEOMETRY, a table commit and a configuration burst while enabled and idle, then THRESHOLD, GEOMETRY, a table commit and an enable set while busy. Each sets ``write_refused`` and leaves its register, and ``TABLE_ADDRESS`` keeps its value. Writes to ``TABLE_ADDRESS`` and ``TABLE_DATA`` bytes 0 to 6 while busy are taken without ``write_refused``. A ring reset in mid-level is followed at once by reprogramming. The level in progress matches, and a level after a partial reload matches.
      - DR-9, R2-5
    * - ``core_reset``
-     - Case ``workload``: core resets at random times up to 40 cycles after a table word commits, six at each word-count parity, and one inside a table frame that outlasts it, after which ``write_refused`` is set, ``TABLE_ADDRESS`` points at the first refused word and the host reloads from there. Then a core reset while pixels and records flow: earlier records are a prefix of the expected list, the queue is emptied, and the level, sent again from the first cycle after the reset, matches.
+     - Case ``workload``: core resets at random times up to 40 cycles after a table word commits, six at each word-count parity, and one inside a table frame that outlasts it, after which ``write_refused`` is set, ``TABLE_ADDRESS`` points at the first refused word and the host reloads from there. Then a core reset while pixels and records flow: earlier records are a prefix of the expected list, the queue is emptied, and the level, sent again from the first cycle after the reset, matches. Last, a core reset 5 cycles before a strip's records are due, during its final update: no record may follow.
      - DR-7, R2-2, R2-3
    * - ``ring_reset``
      - Case ``basic``: a frame in the first cycle after a ring reset is either ignored or taken whole. A clean load of 1,981 words is followed, while scoring, by a ring reset in a frame for another stop, whose tail must not be passed on, and a second ring reset. Ring resets then follow table word commits at every clk cycle offset from 0 to 31 at both word-count parities, and enable sets at every offset from 0 to 23. The tables and configuration are then checked through a level.
@@ -76,7 +76,7 @@ Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, wh
      - Case ``basic``: core, ring and both resets twice each, in random order at random points of a level while the ring is busy, each followed by a matching level. Then both resets after eight table word commits, and a final level.
      - resets alone and together
    * - ``status``
-     - Reset values of ID, CONTROL, STATUS and QUEUE, read-back of THRESHOLD, GEOMETRY, ``TABLE_ADDRESS`` and ``TABLE_DATA``, the address wrap at 2047, read-only and unused addresses, frames for another stop, an unknown command and a short frame, and no start of level taken while the enable is clear. Then case ``workload`` with QUEUE read continuously while records flow.
+     - Reset values of ID, CONTROL, STATUS and QUEUE, read-back of THRESHOLD, GEOMETRY, ``TABLE_ADDRESS`` and ``TABLE_DATA``, GEOMETRY written one byte a frame in random order and highest byte first, the address wrap at 2047, read-only and unused addresses, writes that are never refused while enabled, frames for another stop, an unknown command and a short frame, and no start of level taken while the enable is clear. Then case ``workload`` with QUEUE read continuously while records flow.
      - DR-4, registers
 
 A QUEUE read is checked against what the ports show. Pops are seen at the record port, but pushes are not. The fill level read must lie between the bounds the queue could have held in the four ring cycles before the byte was replaced: at least 1 while ``det_tvalid`` stayed high, at most the records not yet taken, no lower than the previous read less the pops since, and exactly the records not yet taken once STATUS has reported idle after the last sample. The flags are checked against the same bounds a cycle wider.
@@ -88,3 +88,21 @@ Not covered by the bench:
 - ``pix_tready`` staying low from the last sample of a level until it is idle, since idle cannot be seen exactly at the ports.
 - A table commit refused only because the previous word is not yet acknowledged, since ring frames cannot pace words faster than the acknowledge. It is reached only through the core reset in ``core_reset``.
 - A read of the fill level exactly during a change of several bits. Register-level simulation has no skew between bits, so DR-4 rests on the bounds above and on the crossing check in sign-off.
+
+In ``workload`` the starts of consecutive strips must also be exactly 990 cycles apart, since the source is always valid and ``det_tready`` is high. The ring monitor fails if ``ring_out_valid`` is high at a ``ring_clk`` edge while ``ring_rst_n`` is held low.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic and runs the bench on each. At commit 06ca9f5 the bench caught 26 of 30 (86.7%) and 15 of 20 (75%), above the bars of 85% and 70%. Each survivor was run beside the original design on every bench run with all outputs compared at every edge, and none of them but the first below changes an output:
+
+- ``hog_gradient`` start-of-level wait shortened by a cycle (``prepare_wait``): ``pix_tready`` rises one cycle earlier after a start of level. The interface note does not state that delay, so no check of it can be written from the specification.
+- Table write clock gate on the inverted clock: the held word is static from the request to the acknowledge, so it is captured equally at the falling edge.
+- Table write enable during the rewrite step inverted (``rewrite``): the word captured one or two cycles earlier is the same held word.
+- Registered read data of TB1, LB and WA0 loaded in every cycle: a bank output changes only on a read, and none of these banks reads and writes in one cycle, so the register reloads an unchanged value.
+- Line-buffer slot written for every sample (``sample_needs_slot``): the stray bytes land only in the line after the last cell line, which nothing reads before the next level rewrites it.
+- ``request_pending`` dropped from the configuration copy: the stop accepts an enable set only with no word pending.
+- ``in_x`` cleared in a state where it is already 0.
+- Window context level loaded every cycle: ``update_level`` changes only at a position copy, 18 or more cycles apart.
+
+These are arguments backed by the side-by-side runs, not formal proofs.

@@ -26,8 +26,31 @@ hierarchy -check -top $top
 # The kit clock gates are instantiated by hog_clock_gate and must survive flattening and cleanup.
 setattr -set keep 1 t:sg13g2_slgcp_1
 
+# RTL ARRAYS
+# Arrays are mapped to flops word by word ahead of generic synthesis. Its memory passes would widen and
+# merge the words, and the flops would no longer carry the RTL's names.
+yosys proc
+flatten
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# The stock generic script with -keepdc on the opt passes. A flop with no reset matches the RTL only
+# after its first load, so flops with the same input are not merged and flops with a constant input stay.
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 opt_clean -purge
 
 # REGISTER NAMES

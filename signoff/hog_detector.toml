@@ -32,6 +32,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after placement"
 
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_enable", "table_request", "status_core_ready", "status_idle", "table_acknowledge",
+        "u_ring_stop.g_level_sync[*].u_level_sync.d", "u_ring_stop.g_status_sync[*].u_error_sync.d",
+        "u_ring_stop.g_status_sync[*].u_flag_sync.d"]
+reason = "two-flop synchronizers: the enable level and the table request toggle into clk; core ready, idle, the acknowledge toggle, the Gray-coded queue fill level, the sticky errors and the queue flags into ring_clk, each a level that moves at most one bit at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_geometry_width", "held_geometry_height", "held_threshold"]
+reason = "the ring stop refuses configuration writes while enable is 1, and the core copies the held registers through a clock gate that opens only after the synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_table_word", "held_table_address", "held_table_valid"]
+reason = "the held table word and its valid flag change only at a request toggle or at an acknowledge that needs core ready, so they are static whenever the synchronized request is pending or the core rewrites the word after its reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring_rst_n is asserted asynchronously at both stages and released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "scan_mode bypasses both reset synchronizers so that the tester drives every flop reset directly, and holds both resets static while it shifts"
+
 # CLOCK, RESET AND SCAN PORTS
 [[timing.port]]
 name = "clk"
