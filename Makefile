@@ -17,7 +17,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 .DEFAULT_GOAL := place
 .PHONY: synth scan floorplan pdn place check_floorplan clean_flow
-.PHONY: stitch cts groute droute final gds picture signoff
+.PHONY: stitch cts groute droute eco final gds picture signoff
 
 # Each stage keeps its log and fails with its last lines shown.
 define run_stage
@@ -79,9 +79,17 @@ droute: $(BUILD)/routed.odb
 $(BUILD)/routed.odb: $(BUILD)/groute.odb flow/detail_route.tcl $(KIT_SETTINGS)
 	$(call run_stage,droute,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/detail_route.tcl)
 
+# The last timing misses are repaired on the routed database against its extracted corners.
+$(BUILD)/routed_slow.spef: $(BUILD)/routed.odb flow/extract.tcl $(KIT_SETTINGS)
+	$(call run_stage,extract_routed,STAGE=routed $(OPENROAD) flow/extract.tcl)
+
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed_slow.spef flow/eco.tcl $(KIT_SETTINGS) $(SDC)
+	$(call run_stage,eco,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco.tcl)
+
 # The final database, DEF and netlist are written before extraction, which would drop the router's patches.
 final: $(BUILD)/final.odb $(BUILD)/reports/final_shift_summary.txt
-$(BUILD)/final.odb: $(BUILD)/routed.odb flow/final.tcl $(KIT_SETTINGS) $(SDC)
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC)
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 $(BUILD)/reports/final_shift_summary.txt: $(BUILD)/final.odb flow/report_mode.tcl constraints/shift.sdc
 	$(call run_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
@@ -100,8 +108,11 @@ $(BUILD)/reports/placed.png: $(BUILD)/placed.def flow/picture.py
 $(BUILD)/reports/routed.png: $(BUILD)/final.gds flow/picture.py
 	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final.gds $@)
 
-signoff: $(BUILD)/final.gds
-	signoff run signoff/hog_detector.toml
+# The own checks run even when the sign-off run fails, and either failure fails the target.
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/reports/routed.png
+	signoff run signoff/hog_detector.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean_flow:
 	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/reports $(BUILD)/logs
@@ -133,3 +144,54 @@ ci:
 	@echo "ci: 6 passed, 0 failed"
 
 .PHONY: cases bench mutants early ci
+
+# OWN CHECKS
+# Each check writes $(CHECK_REPORTS)/NAME.txt, which ends in PASS or holds a FAIL line. A check whose tool stops
+# abnormally or runs out of time gets its FAIL line here, so it never reads as a pass. The checks read the final
+# files as they are and never rebuild them.
+CHECK_REPORTS ?= $(BUILD)/reports/checks
+CHECK_WORK ?= $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+export CHECK_REPORTS CHECK_WORK CHECK_THREADS
+
+define run_check
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_WORK)
+	@rm -f $(CHECK_REPORTS)/$(1).txt
+	@echo "check_$(1): $(CHECK_WORK)/$(1).log"
+	@timeout $(2) $(3) > $(CHECK_WORK)/$(1).log 2>&1; status=$$?; \
+	report=$(CHECK_REPORTS)/$(1).txt; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $$report 2>/dev/null; then \
+	  echo "FAIL: stopped with exit code $$status, see $(CHECK_WORK)/$(1).log" >> $$report; \
+	elif [ $$status -eq 0 ] && { grep -q '^FAIL' $$report || [ "$$(tail -n 1 $$report)" != PASS ]; }; then \
+	  echo "FAIL: the report gives no verdict" >> $$report; \
+	  status=1; \
+	fi; \
+	cat $$report; \
+	exit $$status
+endef
+
+check_reset_x:
+	$(call run_check,reset_x,600,tclsh checks/reset_x.tcl)
+
+check_scan:
+	$(call run_check,scan,7200,tclsh checks/scan.tcl)
+
+check_layout:
+	$(call run_check,layout,14400,tclsh checks/layout.tcl)
+
+check_straps:
+	$(call run_check,straps,600,$(CHECK_PYTHON) checks/straps.py)
+
+check_paths:
+	$(call run_check,paths,3600,openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/paths.tcl)
+
+# The checks run one after another, and every one runs even after a failure.
+OWN_CHECKS := check_reset_x check_scan check_layout check_straps check_paths
+checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	echo "checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: checks $(OWN_CHECKS)

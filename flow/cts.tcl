@@ -190,6 +190,47 @@ foreach pin $bank_pins tap $choices {
 detailed_placement
 estimate_parasitics -placement
 
+# FAR CLOCK SINKS
+# Where sinks are sparse the tree builder can give a leaf buffer a flop far away (a ring output flop beside its
+# pin, 850 um off), whose clock edge then breaks the clock slew limit. Each sink over 250 um from its leaf driver
+# gets a buffer of its own beside it, driven from the same leaf net.
+set far_limit [expr {250 * $dbu}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $local_buffer far_clock_buffer_$far_buffers]
+    set local_net [odb::dbNet_create $block far_clock_$far_buffers]
+    $local_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $local_net
+    [$buffer findITerm X] connect $local_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$name gets its own clock buffer, [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]"
+    incr far_buffers
+  }
+}
+puts "far clock sinks buffered: $far_buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup and hold are repaired over both corners. The hold margin is small, since the extracted parasitics of the
 # final layout leave little difference to these estimates.

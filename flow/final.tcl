@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build/routed.odb
+read_db $build/eco.odb
 read_libraries
 set block [ord::get_db_block]
 
@@ -21,15 +21,10 @@ write_verilog $build/final.v
 report_design_area
 
 # EXTRACTED TIMING
-# One extraction with the kit's rules serves both corners here. Sign-off extracts each corner afresh.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $build/final.spef
-}
+extract_corners final
+read_corner_parasitics final
 check_constraints final
 
 set summary [open $build/reports/final_summary.txt w]

@@ -10,12 +10,8 @@ set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 apply_routing_settings
 if {$stage eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build/final_$mode.spef
-  foreach corner $corner_names {
-    read_spef -corner $corner $build/final_$mode.spef
-  }
+  extract_corners final_$mode
+  read_corner_parasitics final_$mode
 } else {
   estimate_parasitics -placement
 }

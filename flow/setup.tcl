@@ -183,3 +183,29 @@ proc free_scan_enable {} {
   set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
   set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 }
+
+# EXTRACTION
+# The kit's rules are nominal. Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, which
+# here is the coupling and ground capacitance scaled by 1.12 and 0.88, so each corner gets its own SPEF.
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
+proc extract_corners {name} {
+  global build corner_names rc_scale
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  set applied 1.0
+  foreach corner $corner_names {
+    set factor [expr {$rc_scale($corner) / $applied}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set applied $rc_scale($corner)
+    write_spef $build/${name}_$corner.spef
+  }
+}
+
+proc read_corner_parasitics {name} {
+  global build corner_names
+  foreach corner $corner_names {
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}

@@ -1,0 +1,103 @@
+source flow/setup.tcl
+
+read_db $build/routed.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+apply_routing_settings
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+free_scan_enable
+
+# EXTRACTED TIMING
+read_corner_parasitics routed
+
+set summary [open $build/reports/eco_summary.txt w]
+foreach corner $corner_names {
+  set scene [sta::find_scene $corner]
+  foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    puts $summary [format "routed %-5s %-6s worst slack %8.3f ns   total negative slack %10.3f ns" $corner $check $worst $total]
+  }
+}
+
+# NET SNAPSHOT
+# A net keeps its wires only if its pins and their cells are where the router left them.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [[$iterm getMTerm] getName]]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set cells_before [llength [$block getInsts]]
+
+# REPAIR
+# Slew, then hold, then setup are repaired against the extracted corners with small margins. The long table write
+# nets to the bank data pins are the usual slew misses. New and resized cells are legalized, and only their nets
+# are routed again.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.02
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+set pins_after [net_pins]
+set touched 0
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# DETAILED ROUTE
+set route_options [list -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+global_connect
+
+# EXIT CHECKS
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+set markers 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set markers [regexp -all -line {^violation type:} [exec cat $build/reports/eco_drc.rpt]]
+}
+check_supplies
+check_macros
+
+write_db $build/eco.odb
+
+# REPORTS
+# The timing after the repair is read from the extracted final database.
+puts $summary [format "cells added %d, nets routed again %d, DRC markers %d" \
+  [expr {[llength [$block getInsts]] - $cells_before}] $touched $markers]
+close $summary
+puts [exec cat $build/reports/eco_summary.txt]
