@@ -30,6 +30,10 @@ foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
 set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
 judge "utilization at floorplan" [expr {abs($utilization - 48.0) <= 0.5}] [format "%.2f %% (48 +/- 0.5)" $utilization]
 
+# The die outline fixed at RTL freeze
+set outline [format "%.2f x %.2f" [microns [$die dx]] [microns [$die dy]]]
+judge "die outline" [expr {$outline eq "2647.68 x 1765.26"}] "$outline um (2647.68 x 1765.26)"
+
 set ratio [expr {double([$die dx]) / [$die dy]}]
 judge "die aspect ratio" [expr {abs($ratio - 1.5) <= 0.001}] [format "%.4f (1.5)" $ratio]
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \

@@ -9,6 +9,11 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 free_scan_enable
 
+# The shift constraints take scan_en from the mean register arrival. Over two corners in one session that arrival
+# reads up to 50 ps later at the fast corner than sign-off reads it one corner at a time, so hold is repaired here
+# with scan_en 0.15 ns earlier.
+set_input_delay {*}[at_mean_arrival clk] -min -0.15 [get_ports scan_en]
+
 # EXTRACTED TIMING
 read_corner_parasitics routed
 

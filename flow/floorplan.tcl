@@ -7,8 +7,6 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # UTILIZATION
-# The outline comes from the scan netlist: cells and macros fill 48% of the core.
-set target_utilization 0.48
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,21 +18,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
 # OUTLINE
-# The die is 1.5:1 with a uniform margin that holds the supply ring. The margin is a whole number of rows (3.78) and
-# of sites (0.48), the core height a whole number of rows and the core width a whole number of sites, so the die
-# ratio is kept within one site width.
-set aspect_ratio 1.5
+# The outline is fixed since RTL freeze. It was derived from the freeze's scan netlist, whose cells and macros fill
+# 48% of the core, with the die at 1.5:1 and a uniform margin for the supply ring. The margin is a whole number of
+# rows (3.78 um) and sites (0.48 um), the core height a whole number of rows and the core width of sites.
 set margin 30.24
-set row_height 3.78
-set site_width 0.48
-set track_pitch 0.42
-set core_height [expr {(-$margin + sqrt($margin * $margin + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$aspect_ratio * ($core_height + 2 * $margin) - 2 * $margin}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_width 2587.20
+set core_height 1704.78
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -57,6 +48,8 @@ puts [exec cat $build/reports/floorplan.txt]
 
 # TRACKS
 # The kit's stock tracks miss the cell grid: 0.48 across and 0.42 up on Metal1 to Metal5 match sites and rows.
+set site_width 0.48
+set track_pitch 0.42
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_pitch
 }
