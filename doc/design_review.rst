@@ -79,17 +79,17 @@ First review
      - Bank inputs need up to 1.05 ns of hold at the slow corner, more than a register next to the pin gives.
      - moderate
      - Bank clock pins are fed ahead of the register leaves, and hold repair does the rest.
-     - hold at both corners after the clock tree; the skew script reports the bank clock offset
+     - hold at both corners after the clock tree and in sign-off ``slack`` (runs 03 and 04); ``check_layout`` reports the bank clock offset
    * - DR-14
      - Counting the scan flops gives more cell area than the plan's first estimate, so the planned core is too small.
      - moderate
      - The outline is computed from the trial scan netlist.
-     - floorplan run and its utilization figure
+     - floorplan report and the CI floorplan check (48.0% at RTL freeze, run 04)
    * - DR-15
      - With a fixed packing of the accumulator words, a lane sum could cross the whole accumulator width.
      - moderate
      - Words are packed by strip at fixed bit positions, so the only rotation is the ``wc`` shift of 0 to 4 lanes.
-     - shift-network path in the placed timing report
+     - shift-network path in the placed timing report and in ``check_paths`` on the final layout
    * - DR-16
      - The east column would hold the queue and the ring stop at well above the average density.
      - moderate

@@ -238,21 +238,26 @@ The die is 1.5:1 with the long side horizontal, and the core is the die less a u
    * - Item
      - Value
    * - standard cells of the scan netlist (LANES = 6)
-     - 807,370 um2
+     - 840,818 um2
    * - macros (five 512x64 at 784.48 x 191.34 um, two 1024x64 at 784.48 x 336.46 um)
      - 1,278,404 um2
    * - core
-     - 2,570.40 x 1,693.44 um, 4.353 mm2
+     - 2,587.20 x 1,704.78 um, 4.411 mm2
    * - die
-     - 2,630.88 x 1,753.92 um, 4.614 mm2
+     - 2,647.68 x 1,765.26 um, 4.674 mm2
    * - utilization at the floorplan
-     - 47.9%
+     - 48.0%
 
-These are the trial figures of run 02 in runs/. The outline is fixed at RTL freeze.
+These are the figures of run 04 in runs/, at RTL freeze, and the outline is fixed from there on.
 
 The macros sit flush with the core edges with their pins facing the logic. CH0 (R0), TB0 (R0) and TB1 (R0) form the top row, LB (MX), WA0 (MX) and WA1 (MX) the bottom row, and CH1 (MX) faces CH0 across the front-end logic in the west column. No macro is rotated, so every SRAM's Metal4 supply stripes stay vertical and are crossed by the horizontal Metal5 straps. Each macro has a 40 um keep-out on its pin side and 10 um elsewhere, and soft blockages keep logic out of the macro mouths. The lanes fill the band between the table banks and the accumulator banks, so data flows north to south from the table pins to the accumulator pins. The ring stop and the ring pins sit in the north-east, the detection pins on the east edge, the pixel pins on the west edge beside LB, and the clock, reset and scan pins on the south edge.
 
 The grid has Metal1 rails, horizontal Metal5 straps with macro grids over each SRAM (one strap within 38.8 um of each SRAM's pin edge, where its supply stubs end), vertical TopMetal1 straps, and horizontal TopMetal2 straps that are the block's supply pins. TopMetal2 lines wider than 5 um keep 5 um apart (the kit's TM2.bR). Signals route on Metal1 to TopMetal1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9c972f3, which also fixed the outline in the flow. Its RTL is unchanged since 67ad79b, because the first whole sign-off run called for no RTL change: the one check that failed on the RTL's form (``rtl``) was met by keeping the RTL's registers through synthesis. The freeze's scan netlist has 31,961 cells without buffers and ties and 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal). Later RTL changes need a reason from a report, a review or a failing test.
 
 Budgets
 -------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Slack is in ns, setup at the slow corner and hold at the fast corner, func mode.
+One row a run that decided something. Slack is in ns, setup at the slow corner and hold at the fast corner, func mode unless marked, from sign-off where the run reached it and from the flow before that.
 
 .. list-table::
    :header-rows: 1
@@ -33,3 +33,30 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      -
      -
      - 874,375 um2 cells, 49%
+   * - 03 first full pass
+     - 0b17387
+     - GDS, sign-off
+     - +0.199
+     - 0
+     - -0.002
+     - 0
+     - 0
+     - 904,970 um2 cells, 50.2%
+   * - 04 RTL freeze
+     - a55c06d
+     - GDS, sign-off
+     - +0.200
+     - 0
+     - -0.029 (shift)
+     - 0
+     - 0
+     - 952,219 um2 cells, 50.6%
+   * - 05 signed off
+     - 9c972f3
+     - GDS, SIGNOFF PASS
+     - +0.201
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 952,268 um2 cells, 50.6%

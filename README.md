@@ -1,58 +1,66 @@
 # Dedza-HOG detector
 
-`hog_detector` is a HOG pedestrian detector with a histogram-intersection kernel SVM, hardened as one flat block in IHP SG13G2 at 100 MHz. It takes a luma pyramid one level at a time on an AXI4-Stream, scores every 48x96 window on an 8-pixel step against 1,980 piecewise-linear table dimensions, and sends a 64-bit record for every window whose score reaches the programmed threshold. Configuration and the score tables arrive over the chip's register ring on their own clock. The block holds about 31,000 cells (LANES = 6) and seven SRAM macros.
+`hog_detector` is a HOG pedestrian detector with a histogram-intersection kernel SVM, hardened as one flat block in IHP SG13G2 at 100 MHz. It takes a luma pyramid one level at a time on an AXI4-Stream, scores every 48x96 window on an 8-pixel step against 1,980 piecewise-linear table dimensions, and sends a 64-bit record for every window whose score reaches the programmed threshold. Configuration and the score tables arrive over the chip's register ring on their own clock. The block holds about 32,000 cells (LANES = 6) and seven SRAM macros.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture shows the placed design of run 02 (commit 26320fa): the table banks TB0 and TB1 and the histogram bank CH0 along the top, CH1 and LB in the west column, the accumulator banks WA0 and WA1 along the bottom, and the lanes between them.
+The picture shows the routed design of run 05 (Metal1 to TopMetal1, without the supply straps): the table banks TB0 and TB1 and the histogram bank CH0 along the top, CH1 and LB in the west column, the accumulator banks WA0 and WA1 along the bottom, and the lanes between them. The placed design is in doc/images/placed.png.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench and the flow through placement are complete at full size; the clock tree, routing and GDS are being brought up.
+The design is **signed off**: `signoff run signoff/hog_detector.toml` gave SIGNOFF PASS (29 checks passed, 5 not applicable) on the routed and streamed database of run 05, built by the flow of commit 9c972f3, and the five own checks pass on it. The one open item is a limit of the locked configuration, listed below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| detections bit-exact against the model | every case | 12 of 12 bench runs pass | bench, 67ad79b |
-| cycles per strip | at most 990 | 990 | workload run, 67ad79b |
-| cells | about 32,000 | 31,152 without buffers and ties | run 01, 66caef2 |
-| utilization at the floorplan | 48% | 47.9% | run 02, 26320fa |
-| die | 1.5:1, long side horizontal | 2,630.88 x 1,753.92 um | run 02, 26320fa |
-| clk setup at placement, slow corner | WNS at least -0.5 ns | +0.768 ns (ideal clocks) | run 02, 26320fa |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 24 of 30, 12 of 20 | mutants check, 67ad79b |
-| sign-off | SIGNOFF PASS | not yet run on a routed database | |
+| detections bit-exact against the model | every case | 12 of 12 bench runs pass, also on the synthesized and final netlists | run 05, 9c972f3 |
+| cycles per strip | at most 990 | 990 | workload run, run 05 |
+| cells | about 32,000 | 31,961 without buffers and ties | run 04, 8ad8369 |
+| utilization at the floorplan | 48% | 48.0% | run 04, 8ad8369 |
+| die at RTL freeze | 1.5:1, long side horizontal | 2,647.68 x 1,765.26 um (4.674 mm2) | run 04, 8ad8369 |
+| clk at 10 ns, slow corner, func | setup slack at least 0 | +0.201 ns (sign-off, extracted, 5% OCV, 0.3 ns uncertainty) | run 05, 9c972f3 |
+| hold, fast corner, both modes | at least 0 | +0.022 ns | run 05, 9c972f3 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 15 of 20 (75%) | run 05, 9c972f3 |
+| line and branch coverage | 90% | 100% lines, 98.9% branches | run 05, 9c972f3 |
+| DRC and LVS | clean, no waiver | 0 markers over 862 rules, 0 LVS faults | run 05, 9c972f3 |
+| static IR drop | at most 3% | 0.03% VDD, 0.035% VSS | run 05, 9c972f3 |
+| power at the workload | reported | 40.58 mW (typical corner) | run 05, 9c972f3 |
+| own checks | all pass | 5 of 5 | run 05, 9c972f3 |
+
+RTL freeze: the RTL is frozen at commit 9c972f3, and is unchanged since 67ad79b. Its scan netlist has 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal), fixed from then on.
 
 Closed:
-- specification, interface and review table (doc/)
+- specification, interface, verification note and review table (doc/)
 - reference model and test cases (model/, tests/cases/)
-- full-size RTL with every unit (rtl/) and the top-level bench (tb/), passing
+- full-size RTL with every unit (rtl/) and the top-level bench (tb/), bit-exact, with mutants and coverage in CI
 - constraints for the `func` and `shift` modes (constraints/)
-- flow through synthesis, scan replacement, floorplan, power grid and placement (flow/), with the floorplan check
-- lane count set from trial synthesis
+- the flow from synthesis to GDS (flow/): scan stitching in 8 chains, clock trees, global and detailed routing, a scripted ECO on the routed database, fill and streaming
+- the whole sign-off run in both modes, and the project's own checks (checks/)
+- RTL freeze
 
 Open:
-- mutants below the bars (see above)
-- scan stitching, clock tree, routing, GDS and the whole sign-off run
-- the project's own scripts for scan shift, four-state reset, skew, TM2.bR spacing and path reports
-- coverage in CI and RTL freeze
 - the locked planned size (`cells = 64000`) is twice the specification's 32,000 cells; until the lock is corrected the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells, and signoff/pending lists the item
+- metal density is not checked, since the block carries no metal fill; fill is left to chip integration
+- one surviving mutant shortens the start-of-level wait of `pix_tready` by a cycle, a delay the interface note does not state (see the verification note)
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which judges every result and is the only sign-off), Verilator, Yosys with `read_slang`, OpenROAD, KLayout with its Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs these installed tools: `signoff` (the sign-off command, which judges every result and is the only sign-off), Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout with its Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT` with OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, mutants), the flow through placement with the floorplan check, and the early sign-off |
+| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants), the flow through placement with the floorplan check, and the early sign-off |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make cases` | regenerates tests/cases from the model and self-checks the model |
 | `make place` | synthesis to placement in `build/` |
+| `make gds` | the flow on to the routed, repaired and streamed design |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report |
+| `make signoff` | the flow to GDS, the whole sign-off run and the own checks; it takes about two hours |
 
-`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
+`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
 
 ## Layout
 
@@ -63,7 +71,8 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated test levels, tables and expected records |
 | constraints/ | one SDC per mode |
-| flow/ | Yosys and OpenROAD scripts, one per stage |
+| flow/ | Yosys, OpenROAD and KLayout scripts, one per stage |
+| checks/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, verification and design review |
-| runs/ | the run table and the records of runs that decided something |
+| runs/ | the run table, the records of runs that decided something, and the sign-off figures |
