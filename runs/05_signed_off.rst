@@ -84,4 +84,5 @@ Not checked
 - Metal density: sign-off runs the kit's density rules only when asked, and the block carries no metal fill. Fill is left to chip integration.
 - The inside of the SRAM macros, which DRC and LVS take as the kit's black boxes.
 - Gray coding and data stability at the crossings, which the crossings check leaves to the bench (``status`` and ``ring_reset``).
+- TM2.bR in the kit's deck: in a probe it gave no marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC does not show that rule reliably, and ``check_straps`` stands in.
 - The start-of-level delay of ``pix_tready``, which the interface note does not state, so one mutant survives (see the verification note).

@@ -40,6 +40,8 @@ Closed:
 Open:
 - the locked planned size (`cells = 64000`) is twice the specification's 32,000 cells; until the lock is corrected the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells, and signoff/pending lists the item
 - metal density is not checked, since the block carries no metal fill; fill is left to chip integration
+- in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
+- clock skew at the flops is 0.68 ns on `clk` at the slow corner since far clock sinks got buffers of their own; it has no limit and costs no slack, but a tighter tree would leave more hold margin
 - one surviving mutant shortens the start-of-level wait of `pix_tready` by a cycle, a delay the interface note does not state (see the verification note)
 
 ## Tools
