@@ -106,3 +106,31 @@ Sign-off draws 30 mutants over all modules and 20 in control logic and runs the 
 - Window context level loaded every cycle: ``update_level`` changes only at a position copy, 18 or more cycles apart.
 
 These are arguments backed by the side-by-side runs, not formal proofs.
+
+Own checks
+----------
+
+Sign-off judges the bench, the netlists and the layout. We add five checks of our own for what it does not measure, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Target
+     - Checks
+     - Seen to fail on
+   * - ``check_reset_x``
+     - Four-state Icarus simulation of the RTL with the kit's SRAM and clock gate models: from the third ``clk`` edge of the reset, ``pix_tready``, ``det_tvalid``, ``ring_out_valid`` and ``scan_out`` are never unknown, nor the data while its valid is high, and a ring read of ID, CONTROL, STATUS and QUEUE returns known values.
+     - a ring stop whose ``ring_out_valid`` has no reset
+   * - ``check_scan``
+     - Icarus simulation of the final netlist with cells from the Liberty functions: a pattern is shifted through all 8 chains in the order the stitch stage wrote, and every flop and every ``scan_out`` bit is compared.
+     - a netlist with one chain cut at position 700
+   * - ``check_layout``
+     - Utilization of the final layout, and insertion delay and skew of each clock at the slow and fast corners in both modes, one corner a session, from the flops' clock pins, with the bank clock offsets. The specification sets no limit on skew or insertion, so they are reported.
+     - an unrouted database
+   * - ``check_straps``
+     - TM2.bR: TopMetal2 lines keep 5 um apart where one is wider than 5 um over a run of more than 50 um, measured on the final GDS.
+     - a GDS with one strap moved 3 um from its neighbour
+   * - ``check_paths``
+     - The worst setup path through the table broadcast and through the shift network at the slow corner, with its cell and wire delay, from the final database.
+     - a database with the shift network's registers renamed
