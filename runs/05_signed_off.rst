@@ -86,3 +86,9 @@ Not checked
 - Gray coding and data stability at the crossings, which the crossings check leaves to the bench (``status`` and ``ring_reset``).
 - TM2.bR in the kit's deck: in a probe it gave no marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC does not show that rule reliably, and ``check_straps`` stands in.
 - The start-of-level delay of ``pix_tready``, which the interface note does not state, so one mutant survives (see the verification note).
+
+Rebuild
+-------
+
+``make signoff`` in a fresh clone of commit b9267da rebuilt everything from synthesis in 88 minutes (the flow in 43, the sign-off run on 10 cores in 41, the own checks in 4) and wrote a final DEF identical to this run's. The sign-off run gave SIGNOFF PASS with the same figures, its ``record`` check holding all 16 to runs/signoff.csv, and the own checks passed. The lock check was not applicable there, since the clone had no locked copy beside it.
+

@@ -8,7 +8,7 @@ The picture shows the routed design of run 05 (Metal1 to TopMetal1, without the 
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/hog_detector.toml` gave SIGNOFF PASS (29 checks passed, 5 not applicable) on the routed and streamed database of run 05, built by the flow of commit 9c972f3, and the five own checks pass on it. None of the open items below is a sign-off miss: one is a limit of the locked configuration and the rest are notes on what is not checked or could be better.
+The design is **signed off**: `signoff run signoff/hog_detector.toml` gave SIGNOFF PASS (29 checks passed, 5 not applicable) on the routed and streamed database of run 05, built by the flow of commit 9c972f3, and the five own checks pass on it. `make signoff` in a fresh clone of commit b9267da rebuilt the same layout (identical DEF) and gave SIGNOFF PASS again with the same figures in 88 minutes. None of the open items below is a sign-off miss: one is a limit of the locked configuration and the rest are notes on what is not checked or could be better.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
