@@ -28,27 +28,44 @@ define run_stage
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
+# STAGE STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp in $(BUILD)/stamps holds the
+# hash of every input file (the upstream stamp among them) and the settings named, and is rewritten only when these
+# change. Stamp recipes run under make -n and -t too (the + prefix), so a dry run rewrites the stamps that changed.
+# New stage rule: OUTPUT: $(call stamp,NAME,UPSTREAM STAMP AND INPUT FILES,VARIABLES) and its recipe as before.
+STAMPS := $(BUILD)/stamps
+STAMP_SETTINGS := PDK_ROOT FLOW_HOME
+
+define stamp_rule
+$(STAMPS)/$(1): $(2) FORCE
+	+@flow/stamp.sh $$@ $(foreach name,$(STAMP_SETTINGS) $(3),'$(name)=$($(name))') -- $(2)
+endef
+stamp = $(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMPS)/$(1)
+
+FORCE:
+.PHONY: FORCE
+
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(RTL_SOURCES) flow/synth.tcl flow/kit.tcl flow/abc_delay.script flow/remove_buffers.v
+$(BUILD)/synth.v: $(call stamp,synth,$(RTL_SOURCES) flow/synth.tcl flow/kit.tcl flow/abc_delay.script flow/remove_buffers.v,YOSYS RTL_FILES)
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
 scan: $(BUILD)/scan.odb
-$(BUILD)/scan.odb: $(BUILD)/synth.v flow/scan.tcl $(KIT_SETTINGS) constraints/func.sdc
+$(BUILD)/scan.odb: $(call stamp,scan,$(STAMPS)/synth $(BUILD)/synth.v flow/scan.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
 	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
 
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/scan.odb flow/floorplan.tcl $(KIT_SETTINGS)
+$(BUILD)/floorplan.odb: $(call stamp,floorplan,$(STAMPS)/scan $(BUILD)/scan.odb flow/floorplan.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 pdn: $(BUILD)/pdn.odb
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(KIT_SETTINGS)
+$(BUILD)/pdn.odb: $(call stamp,pdn,$(STAMPS)/floorplan $(BUILD)/floorplan.odb flow/pdn.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
 # Placement repairs in the functional mode, then the shift mode is checked and timed on the same database.
 place: $(BUILD)/placed.odb $(BUILD)/reports/placed_shift_summary.txt
-$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/place.tcl $(KIT_SETTINGS) $(SDC)
+$(BUILD)/placed.odb: $(call stamp,place,$(STAMPS)/pdn $(BUILD)/pdn.odb flow/place.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
-$(BUILD)/reports/placed_shift_summary.txt: $(BUILD)/placed.odb flow/check_mode.tcl constraints/shift.sdc
+$(BUILD)/reports/placed_shift_summary.txt: $(call stamp,place_shift,$(STAMPS)/place $(BUILD)/placed.odb flow/check_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,place_shift,MODE=shift STAGE=placed $(OPENROAD) flow/check_mode.tcl)
 
 # Holds the placed design and the flow settings to the floorplan and scan targets.
@@ -58,64 +75,66 @@ check_floorplan: $(BUILD)/placed.odb
 
 # Scan chains are stitched by location on the placed design, ahead of the clock tree.
 stitch: $(BUILD)/stitched.odb
-$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/scan_stitch.tcl $(KIT_SETTINGS) constraints/func.sdc
+$(BUILD)/stitched.odb: $(call stamp,stitch,$(STAMPS)/place $(BUILD)/placed.odb flow/scan_stitch.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
 	$(call run_stage,stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
 cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_shift_summary.txt
-$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(KIT_SETTINGS) $(SDC)
+$(BUILD)/cts.odb: $(call stamp,cts,$(STAMPS)/stitch $(BUILD)/stitched.odb flow/cts.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
-$(BUILD)/reports/cts_shift_summary.txt: $(BUILD)/cts.odb flow/report_mode.tcl constraints/shift.sdc
+$(BUILD)/reports/cts_shift_summary.txt: $(call stamp,cts_shift,$(STAMPS)/cts $(BUILD)/cts.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,cts_shift,MODE=shift STAGE=cts $(OPENROAD) flow/report_mode.tcl)
 
 groute: $(BUILD)/groute.odb $(BUILD)/reports/groute_shift_summary.txt
-$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/global_route.tcl $(KIT_SETTINGS) $(SDC)
+$(BUILD)/groute.odb: $(call stamp,groute,$(STAMPS)/cts $(BUILD)/cts.odb flow/global_route.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,groute,$(OPENROAD) flow/global_route.tcl)
-$(BUILD)/reports/groute_shift_summary.txt: $(BUILD)/groute.odb flow/report_mode.tcl constraints/shift.sdc
+$(BUILD)/reports/groute_shift_summary.txt: $(call stamp,groute_shift,$(STAMPS)/groute $(BUILD)/groute.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,groute_shift,MODE=shift STAGE=groute $(OPENROAD) flow/report_mode.tcl)
 
 # Detailed routing runs on 8 threads.
 ROUTE_THREADS ?= 8
 droute: $(BUILD)/routed.odb
-$(BUILD)/routed.odb: $(BUILD)/groute.odb flow/detail_route.tcl $(KIT_SETTINGS)
+$(BUILD)/routed.odb: $(call stamp,droute,$(STAMPS)/groute $(BUILD)/groute.odb flow/detail_route.tcl $(KIT_SETTINGS),OPENROAD ROUTE_THREADS)
 	$(call run_stage,droute,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/detail_route.tcl)
 
 # The last timing misses are repaired on the routed database against its extracted corners.
-$(BUILD)/routed_slow.spef: $(BUILD)/routed.odb flow/extract.tcl $(KIT_SETTINGS)
+$(BUILD)/routed_slow.spef: $(call stamp,extract_routed,$(STAMPS)/droute $(BUILD)/routed.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,extract_routed,STAGE=routed $(OPENROAD) flow/extract.tcl)
 
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(BUILD)/routed_slow.spef flow/eco.tcl $(KIT_SETTINGS) $(SDC)
+$(BUILD)/eco.odb: $(call stamp,eco,$(STAMPS)/droute $(STAMPS)/extract_routed $(BUILD)/routed.odb $(BUILD)/routed_slow.spef flow/eco.tcl $(KIT_SETTINGS) $(SDC),OPENROAD ROUTE_THREADS)
 	$(call run_stage,eco,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco.tcl)
 
 # The final database, DEF and netlist are written before extraction, which would drop the router's patches.
 final: $(BUILD)/final.odb $(BUILD)/reports/final_shift_summary.txt
-$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC)
+$(BUILD)/final.odb: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
-$(BUILD)/reports/final_shift_summary.txt: $(BUILD)/final.odb flow/report_mode.tcl constraints/shift.sdc
+$(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/final $(BUILD)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
 
 PYTHON ?= python3
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+$(BUILD)/final.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final.odb flow/gds.py,PYTHON)
 	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds)
 
 # Layout pictures of the placed and the routed design
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
-$(BUILD)/placed.def: $(BUILD)/cts.odb flow/export_def.tcl
+$(BUILD)/placed.def: $(call stamp,placed_def,$(STAMPS)/cts $(BUILD)/cts.odb flow/export_def.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,placed_def,STAGE=cts DEF=$(BUILD)/placed.def $(OPENROAD) flow/export_def.tcl)
-$(BUILD)/reports/placed.png: $(BUILD)/placed.def flow/picture.py
+$(BUILD)/reports/placed.png: $(call stamp,picture_placed,$(STAMPS)/placed_def $(BUILD)/placed.def flow/picture.py,PYTHON)
 	$(call run_stage,picture_placed,$(PYTHON) flow/picture.py $(BUILD)/placed.def $@)
-$(BUILD)/reports/routed.png: $(BUILD)/final.gds flow/picture.py
+$(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/gds $(BUILD)/final.gds flow/picture.py,PYTHON)
 	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final.gds $@)
 
-# The own checks run even when the sign-off run fails, and either failure fails the target.
+# The own checks run even when the sign-off run fails, and either failure fails the target. They are started
+# through CHECKS_MAKE, since a recipe line that names $(MAKE) runs under make -n, and this one would start sign-off.
+CHECKS_MAKE = $(MAKE) checks
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/reports/routed.png
 	signoff run signoff/hog_detector.toml -j $(SIGNOFF_JOBS); status=$$?; \
-	$(MAKE) checks || status=1; \
+	$(CHECKS_MAKE) || status=1; \
 	exit $$status
 
 clean_flow:
-	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/reports $(BUILD)/logs
+	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/reports $(BUILD)/logs $(STAMPS)
 
 # VERIFICATION AND CI
 # Each signoff run gets its own output folder, since a run empties it first.
