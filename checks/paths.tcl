@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source checks/parasitics.tcl
+source flow/path_groups.tcl
 
 set report_file $::env(CHECK_REPORTS)/paths.txt
 set work $::env(CHECK_WORK)/paths
@@ -33,47 +34,15 @@ if {[catch {read_parasitics $work/final_slow.spef slow} message]} {
   fail "parasitics: $message"
 }
 
-proc cells_matching {pattern} {
-  set cells {}
-  foreach cell [get_cells *] {
-    if {[string match $pattern [get_full_name $cell]]} {
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-
-proc data_pins {pattern} {
-  return [get_pins -quiet -of_objects [cells_matching $pattern] -filter "lib_pin_name == D"]
-}
-
-# BROADCAST
-# Synthesis names the banks' capture registers after one lane's input, so they are found from the bank outputs.
-set bank_outputs [get_pins -of_objects [get_cells {u_tb0.u_macro u_tb1.u_macro}] -filter "direction == output"]
-set capture {}
-foreach end [find_timing_paths -from $bank_outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-  lappend capture [[$end pin] instance]
-}
-if {[llength $capture] != [llength $bank_outputs]} {
-  fail "[llength $capture] capture registers behind [llength $bank_outputs] table bank outputs"
-}
-set lane_inputs [data_pins {g_lane\[*\].u_lane.*}]
-if {[llength $lane_inputs] == 0} {
-  fail "no lane registers found"
-}
-
-# SHIFT NETWORK
-# The network moves the lane sums from the accumulator's input registers to its shift registers. The load enable of
-# the shift registers is not part of it.
-set lane_sums [cells_matching {u_window_acc.lane_input*}]
-set shift_inputs [data_pins {u_window_acc.shift_sum*}]
-if {[llength $lane_sums] == 0 || [llength $shift_inputs] == 0} {
-  fail "[llength $lane_sums] lane input and [llength $shift_inputs] shift registers found"
+# BROADCAST AND SHIFT NETWORK
+if {[catch {
+  set broadcast_arguments [broadcast_path_arguments]
+  set shift_arguments [shift_network_path_arguments]
+} message]} {
+  fail $message
 }
 
 # WORST PATHS
-# In the data path a step into an input pin is wire delay, and a step out of an output pin is cell delay, the
-# launching register's clock to output included.
 proc path_figures {name arguments} {
   global work dbu
   set worst [find_timing_paths -path_delay max {*}$arguments]
@@ -84,61 +53,27 @@ proc path_figures {name arguments} {
   report_checks -path_delay max {*}$arguments -format full -fields {input_pin} -digits 6 > $steps_file
   report_checks -path_delay max {*}$arguments -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
     > $work/$name.txt
-
-  set channel [open $steps_file]
-  set lines [split [read $channel] \n]
-  close $channel
-  set section before
-  set pins {}
-  set cell_delay 0.0
-  set wire_delay 0.0
-  set cells 0
-  foreach line $lines {
-    if {[regexp {^Startpoint: (\S+)} $line -> startpoint]} {
-      continue
-    } elseif {[regexp {^Endpoint: (\S+)} $line -> endpoint]} {
-      continue
-    } elseif {$section eq "before" && [regexp {clock network delay \(propagated\)$} $line]} {
-      set section clock
-    } elseif {$section eq "clock" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(\S+\)$} $line -> - launch]} {
-      set section data
-    } elseif {$section eq "data" && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(\S+\)$} $line -> delay - pin]} {
-      lappend pins $pin
-      set direction [get_property [get_pins $pin] direction]
-      if {$direction eq "output"} {
-        set cell_delay [expr {$cell_delay + $delay}]
-        incr cells
-      } elseif {$direction eq "input"} {
-        set wire_delay [expr {$wire_delay + $delay}]
-      } else {
-        fail "pin $pin of the $name path is neither input nor output"
-      }
-    } elseif {$section eq "data" && [regexp {^\s*(-?[\d.]+)\s+data arrival time$} $line -> arrival]} {
-      set section after
-    } elseif {$section eq "data"} {
-      fail "unparsed line in $steps_file: $line"
-    } elseif {$section eq "after" && [regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)$} $line -> slack]} {
-      set section done
-    }
+  if {[catch {read_path_report $steps_file} paths]} {
+    fail $paths
   }
-  if {$section ne "done" || [llength $pins] < 2} {
-    fail "$steps_file has no complete path"
+  if {[llength $paths] != 1} {
+    fail "$steps_file holds [llength $paths] paths, not one"
   }
-  if {abs($cell_delay + $wire_delay - ($arrival - $launch)) > 1e-5} {
-    fail "the steps of the $name path do not add up to its data delay"
-  }
+  set path [lindex $paths 0]
+  set pins [lmap step [dict get $path steps] { dict get $step pin }]
 
   # Span from the startpoint to the endpoint
   lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $pins 0]]]] getLocation] x1 y1
   lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $pins end]]]] getLocation] x2 y2
   set distance [expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / $dbu}]
 
-  return [list startpoint $startpoint endpoint $endpoint slack $slack data [expr {$arrival - $launch}] \
-    cell $cell_delay wire $wire_delay cells $cells distance $distance]
+  return [list startpoint [dict get $path startpoint] endpoint [dict get $path endpoint] slack [dict get $path slack] \
+    data [dict get $path data] cell [dict get $path cell] wire [dict get $path wire] cells [dict get $path cells] \
+    distance $distance]
 }
 
-set broadcast [path_figures broadcast [list -from $capture -to $lane_inputs]]
-set shift [path_figures shift_network [list -from $lane_sums -to $shift_inputs]]
+set broadcast [path_figures broadcast $broadcast_arguments]
+set shift [path_figures shift_network $shift_arguments]
 
 # REPORT
 set lines {}
