@@ -195,3 +195,17 @@ checks:
 	[ $$failed -eq 0 ]
 
 .PHONY: checks $(OWN_CHECKS)
+
+# PATH REPORTS
+# The path reports read the final database with the extraction of the sign-off run that judged it, so they follow
+# make signoff.
+# PATH_REPORT_RUN names that run in the document.
+SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
+PATH_REPORT ?= doc/path_report.rst
+PATH_REPORT_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
+export SIGNOFF_OUT
+
+path_report: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json
+	$(call run_stage,path_report,PATH_REPORT=$(PATH_REPORT) PATH_REPORT_RUN="$(PATH_REPORT_RUN)" $(OPENROAD) flow/path_report.tcl)
+
+.PHONY: path_report
