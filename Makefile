@@ -208,4 +208,8 @@ export SIGNOFF_OUT
 path_report: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json
 	$(call run_stage,path_report,PATH_REPORT=$(PATH_REPORT) PATH_REPORT_RUN="$(PATH_REPORT_RUN)" $(OPENROAD) flow/path_report.tcl)
 
-.PHONY: path_report
+worst_paths: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/worst_paths_$(mode)_$(corner).txt))
+$(BUILD)/reports/worst_paths_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
+	$(call run_stage,worst_paths_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/worst_paths.tcl)
+
+.PHONY: path_report worst_paths
