@@ -60,6 +60,8 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report |
+| `make path_report` | writes doc/path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the sign-off run in `SIGNOFF_OUT` |
+| `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks; it takes about two hours |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
