@@ -174,6 +174,7 @@ module hog_detector_tb;
   bit         frame_abort_on_cut = 1'b0;
   bit         frame_start_now = 1'b0;
   int         frame_edge [$];
+  realtime    ring_edge_time [64];
   int         snap_taken [64];
   int         snap_low [64];
 
@@ -206,6 +207,19 @@ module hog_detector_tb;
   int         pace_cycles = 0;
   int         pace_start = 0;
   int         pace_row_samples = 1;
+
+  // START OF LEVEL
+  // A sample offered while no level is in progress waits START_WAIT edges with pix_tready low once the core is idle
+  // and enabled. The host knows that it is from a STATUS read showing idle and core_ready at least ENABLE_TAKE ring
+  // edges after a CONTROL read showing the enable, with no sample, reset or CONTROL write since.
+  localparam int START_WAIT = 3;
+  localparam int ENABLE_TAKE = 2;
+  bit         enable_seen = 1'b0;
+  int         enable_seen_edge = 0;
+  bit         start_known = 1'b0;
+  realtime    start_taken_time = 0;
+  int         starts_exact = 0;
+  int         starts_bounded = 0;
 
   // RECORD SINK
   int         ready_mode = READY_ALWAYS;
@@ -318,6 +332,7 @@ module hog_detector_tb;
     ring_cycle++;
     snap_taken[ring_cycle % 64] = records_taken;
     snap_low[ring_cycle % 64] = valid_low_cycles;
+    ring_edge_time[ring_cycle % 64] = $realtime;
   end
 
   // ===========================================================================================================
@@ -325,6 +340,10 @@ module hog_detector_tb;
   // ===========================================================================================================
 
   task automatic apply_reset(input int kind, input real length_ns);
+    start_known = 1'b0;
+    if ((kind & RESET_RING) != 0) begin
+      enable_seen = 1'b0;
+    end
     if ((kind & RESET_CORE) != 0) begin
       rst_n = 1'b0;
       core_resets++;
@@ -422,6 +441,12 @@ module hog_detector_tb;
   task automatic drive_frame(input logic [7:0] frame [$], output logic [7:0] returned [$]);
     int count;
     bit started_now;
+    int samples_before;
+    int resets_before;
+    bit reset_before;
+    samples_before = samples_sent;
+    resets_before = core_resets + ring_resets;
+    reset_before = rst_n !== 1'b1 || ring_rst_n !== 1'b1;
     count = frame.size();
     started_now = 1'b0;
     frame_active = 1'b1;
@@ -463,7 +488,39 @@ module hog_detector_tb;
       frame_cut = 1'b1;
     end
     frame_active = 1'b0;
+    track_enable_and_idle(frame, returned, samples_before == samples_sent && !reset_before
+                          && resets_before == core_resets + ring_resets);
   endtask
+
+  // Follows CONTROL and STATUS through the frames the host sends, for the start-of-level check.
+  function automatic void track_enable_and_idle(input logic [7:0] frame [$], input logic [7:0] returned [$],
+                                                input bit quiet);
+    logic [15:0] address;
+    if (frame.size() < 5 || frame[0] != RING_STOP_ADDRESS) begin
+      return;
+    end
+    address = {frame[2], frame[3]};
+    for (int i = 4; i < frame.size(); i++) begin
+      if (frame[1] == COMMAND_WRITE && address == REG_CONTROL) begin
+        enable_seen = 1'b0;
+        start_known = 1'b0;
+      end
+      if (frame[1] == COMMAND_READ && !frame_cut && returned.size() == frame.size()) begin
+        if (address == REG_CONTROL) begin
+          enable_seen = returned[i][0];
+          enable_seen_edge = frame_edge[i];
+          if (!returned[i][0]) begin
+            start_known = 1'b0;
+          end
+        end
+        if (address == REG_STATUS && quiet && enable_seen && frame_edge[i] >= enable_seen_edge + ENABLE_TAKE
+            && returned[i][IDLE] && returned[i][CORE_READY]) begin
+          start_known = 1'b1;
+        end
+      end
+      address = (address == REG_TABLE_DATA + 16'd7) ? REG_TABLE_DATA : address + 16'd1;
+    end
+  endfunction
 
   // Read frame of count bytes, the data bytes back in data and their value little-endian in value.
   task automatic read_frame(input logic [15:0] address, input int count, output logic [7:0] data [$],
@@ -949,8 +1006,15 @@ module hog_detector_tb;
     int resets_at_start;
     bit pending;
     bit first_wait;
+    bit outside;
+    bit known;
+    int waited;
+    string stream_kind;
+    stream_kind = orphan ? "orphan stream" : "level";
     total = width * height;
     sample = 0;
+    waited = 0;
+    known = 1'b0;
     pending = 1'b0;
     first_wait = start_now;
     aborted = 1'b0;
@@ -995,18 +1059,53 @@ module hog_detector_tb;
         end
       end
       @(posedge clk);
+      outside = sample == 0 || orphan;
+      if (outside && !pending && pix_tready === 1'b1 && rst_n) begin
+        fail($sformatf("pix_tready is high with no level in progress and no sample offered (%s %0dx%0d, sample %0d)",
+                       stream_kind, width, height, sample));
+      end
       if (pix_tvalid && pix_tready === 1'b1 && rst_n) begin
+        if (outside) begin
+          check_start_wait(waited, known, sample, orphan);
+          start_taken_time = $realtime;
+        end
+        start_known = 1'b0;
+        waited = 0;
         sample++;
         samples_sent++;
         pending = 1'b0;
         last_pixel_cycle = cycle;
-      end else if (pending && cycle - last_pixel_cycle > 1000000) begin
+      end else if (pending && rst_n) begin
+        if (waited == 0) begin
+          known = start_known;
+        end
+        waited++;
+      end
+      if (pending && cycle - last_pixel_cycle > 1000000) begin
         fail($sformatf("pix_tready stayed low for a million cycles at sample %0d of a %0dx%0d level", sample, width,
                        height));
         $finish;
       end
     end
   endtask
+
+  // Edges at which the sample was offered with pix_tready low before the edge that took it.
+  function automatic void check_start_wait(input int waited, input bit known, input int sample, input bit orphan);
+    string what;
+    what = orphan ? $sformatf("orphan sample %0d", sample) : "the start-of-level sample";
+    if (known) begin
+      starts_exact++;
+      if (waited != START_WAIT) begin
+        fail($sformatf("%s, offered to an idle and enabled core, was taken after %0d cycles, not %0d", what, waited,
+                       START_WAIT));
+      end
+    end else begin
+      starts_bounded++;
+      if (waited < START_WAIT) begin
+        fail($sformatf("%s was taken after %0d cycles, at least %0d are due", what, waited, START_WAIT));
+      end
+    end
+  endfunction
 
   task automatic pixel_idle();
     @(negedge clk);
@@ -2301,6 +2400,9 @@ module hog_detector_tb;
     logic [7:0] frame [$];
     logic [7:0] returned [$];
     int sent_before;
+    realtime enable_time;
+    real start_delay_ns;
+    real start_limit_ns;
     cycle_limit = 2500000;
     load_case("workload");
     bring_up();
@@ -2472,14 +2574,32 @@ module hog_detector_tb;
       fail($sformatf("%0d samples taken while the enable was clear", samples_sent - sent_before));
     end
 
-    // QUEUE LEVEL WHILE RECORDS FLOW
+    // The waiting start of level is taken within the enable's own delay and the start-of-level wait.
     ready_mode = READY_OSCILLATE;
-    enable_detector("queue reads");
+    set_enable(1'b1);
+    enable_time = ring_edge_time[frame_edge[4] % 64];
+    expect_value(REG_CONTROL, 1, 32'h01, "queue reads: enable set");
+    wait_status(STICKY_MASK, 8'h00, 1, "queue reads: sticky bits after an accepted enable set");
+    while (samples_sent == sent_before) begin
+      @(posedge clk);
+    end
+    start_delay_ns = (start_taken_time - enable_time) / 1ns;
+    start_limit_ns = ENABLE_TAKE * RING_PERIOD_NS + (START_WAIT + 1) * clk_period_ns;
+    if (start_delay_ns < START_WAIT * clk_period_ns || start_delay_ns > start_limit_ns) begin
+      fail($sformatf("the start of level waiting for the enable was taken %0.1f ns after the CONTROL byte, not %s",
+                     start_delay_ns, $sformatf("%0.1f to %0.1f ns", START_WAIT * clk_period_ns, start_limit_ns)));
+    end
+    note($sformatf("start of level taken %0.1f ns after the enable set", start_delay_ns));
+
+    // QUEUE LEVEL WHILE RECORDS FLOW
     poll_queue_until_done(level_budget(0, 0) * 3, "QUEUE reads while records flow");
     wait_pixels(1000, "queue reads");
     ready_mode = READY_ALWAYS;
     wait_idle("after queue reads");
     note($sformatf("%0d QUEUE reads, fill levels seen: %p", queue_reads, queue_values_seen));
+
+    // The level above was offered before the enable, so its start is checked again on an idle, enabled core.
+    run_levels(0, 0, "start on an idle core");
   endtask
 
   // Each run is a process of its own, which keeps the simulator's generated code in pieces of moderate size.
@@ -2661,6 +2781,11 @@ module hog_detector_tb;
     errors += ring_monitor_errors;
     note($sformatf("%0d records checked, %0d core resets, %0d ring resets, %0d ring frames passed", records_taken,
                    core_resets, ring_resets, ring_frames_passed));
+    note($sformatf("start-of-level wait checked exactly at %0d samples and as a bound at %0d", starts_exact,
+                   starts_bounded));
+    if (starts_exact == 0) begin
+      fail("no sample was offered to a core known to be idle and enabled, so the start-of-level wait went unchecked");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
