@@ -145,7 +145,32 @@ The detector counts samples by the programmed geometry, never by ``pix_tlast``. 
      - ``geometry_error``
      - the level's ``width`` x ``height`` samples are accepted and dropped, and the level gives no records
 
-``pix_tready`` is low while the core is in reset, while the enable is clear and no level is in progress, and from the last sample of a level until that level is idle (its last records are in the queue). Inside a level it falls whenever the front end must wait for the scorer. A start of level is accepted only when the core is idle and enabled.
+``pix_tready`` is low while the core is in reset, while no level is in progress (except in the cycle that takes an offered sample, below), and from the last sample of a level until that level is idle (its last records are in the queue). Inside a level it falls whenever the front end must wait for the scorer. A start of level is accepted only when the core is idle and enabled.
+
+Start of level
+~~~~~~~~~~~~~~
+
+While no level is in progress the core reads ``pix_tuser`` of the offered sample and looks up its geometry entry before it takes the sample. Let E be the first rising ``clk`` edge at which ``pix_tvalid`` is high while the core is idle and enabled. The sample is then taken exactly three cycles later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - ``pix_tready``
+   * - before E
+     - low
+   * - E, E + 1 and E + 2
+     - low
+   * - E + 3
+     - high, and the sample is taken
+
+- The wait is the same for every level index and geometry entry (one outside the limits included), after any previous level, and after either reset.
+- A sample offered before the core is idle and enabled waits with ``pix_tready`` low until it is, and then the same three cycles. This is the case for a level sent back to back with the one before, and for a level offered while ``enable`` is clear. A sample is therefore never taken before it has been offered at three edges with ``pix_tready`` low.
+- A sample without ``pix_tuser[0]`` offered while no level is in progress waits in the same way, and is then dropped (``orphan_error``).
+- The core acts on an accepted enable set, and copies the configuration, within two ``ring_clk`` cycles of the ``ring_clk`` edge at which the stop takes the CONTROL byte. A start of level that is already waiting is then taken within those two ``ring_clk`` cycles and four ``clk`` cycles.
+- After an accepted enable set, the host knows the core is idle and enabled once STATUS reads ``idle`` and ``core_ready`` at least two ``ring_clk`` cycles after the set. It stays so until a sample is taken, a reset is applied or ``enable`` is cleared.
+
+Note that the core reads ``pix_tuser`` three cycles before it takes the sample, so the source must hold the sample unchanged while ``pix_tvalid`` is high, as AXI4-Stream requires.
 
 Detection stream
 ----------------
