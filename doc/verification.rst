@@ -33,7 +33,9 @@ The top-level testbench ``tb/hog_detector_tb.sv`` sees the detector only at its 
 
 ``clk`` runs at ``+period_ns`` (10 ns unless given) and ``ring_clk`` at 40 ns with a random phase. Every reset the bench applies is 320 ns long, the specification's minimum, and starts at a random time. Inputs change at falling edges and outputs are sampled at rising edges. The bench plays the rest of the ring: ``tb/hog_ring_monitor.sv`` checks every byte on ``ring_out`` against the ``ring_in`` byte of the cycle before, and fails when an output frame starts in the middle of an input frame. The bench also checks that ``pix_tready`` and ``det_tvalid`` are low from the third ``clk`` edge of a core reset, and that a record waiting at the port never changes.
 
-Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take about 12 s together in Verilator, inside the 40 s that sign-off allows.
+At every sample offered while no level is in progress (each start of level and each orphan sample, in every run) the bench counts the ``clk`` edges at which the sample waits with ``pix_tready`` low, and fails if ``pix_tready`` is high there before a sample is offered. The interface note's start-of-level wait is checked exactly (3 edges, taken at the fourth) where the host knows the core is idle and enabled when the sample is first offered: a STATUS read has shown ``idle`` and ``core_ready`` at least two ``ring_clk`` cycles after a CONTROL read that showed the enable, with no sample taken, no reset and no CONTROL write since. Every other such sample must wait at least 3 edges. Each run fails unless at least one sample was checked exactly. The check was seen to fail on the shortened wait of mutant 2 in all twelve runs, and on a copy of the gradient unit whose ``pix_tready`` is high in its wait state.
+
+Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take about 18 s together in Verilator (17.7 s in the sign-off run of commit a13f8e0), inside the 40 s that sign-off allows. With that bench every run also passes on the synthesized and final netlists of run 05, from three random starts and from all ones (sign-off's netlist simulation, 24 of 24).
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +78,8 @@ Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, wh
      - Case ``basic``: core, ring and both resets twice each, in random order at random points of a level while the ring is busy, each followed by a matching level. Then both resets after eight table word commits, and a final level.
      - resets alone and together
    * - ``status``
-     - Reset values of ID, CONTROL, STATUS and QUEUE, read-back of THRESHOLD, GEOMETRY, ``TABLE_ADDRESS`` and ``TABLE_DATA``, GEOMETRY written one byte a frame in random order and highest byte first, the address wrap at 2047, read-only and unused addresses, writes that are never refused while enabled, frames for another stop, an unknown command and a short frame, and no start of level taken while the enable is clear. Then case ``workload`` with QUEUE read continuously while records flow.
-     - DR-4, registers
+     - Reset values of ID, CONTROL, STATUS and QUEUE, read-back of THRESHOLD, GEOMETRY, ``TABLE_ADDRESS`` and ``TABLE_DATA``, GEOMETRY written one byte a frame in random order and highest byte first, the address wrap at 2047, read-only and unused addresses, writes that are never refused while enabled, frames for another stop, an unknown command and a short frame, and no start of level taken while the enable is clear. The waiting start of level must then be taken 3 ``clk`` cycles to 2 ``ring_clk`` cycles and 4 ``clk`` cycles after the ring edge that takes the enable set (seen to fail on a copy of the configuration unit with the enable delayed by ten more ``clk`` cycles). Then case ``workload`` with QUEUE read continuously while records flow, and the same level once more on the idle core.
+     - DR-4, registers, start of level
 
 A QUEUE read is checked against what the ports show. Pops are seen at the record port, but pushes are not. The fill level read must lie between the bounds the queue could have held in the four ring cycles before the byte was replaced: at least 1 while ``det_tvalid`` stayed high, at most the records not yet taken, no lower than the previous read less the pops since, and exactly the records not yet taken once STATUS has reported idle after the last sample. The flags are checked against the same bounds a cycle wider.
 
@@ -86,6 +88,8 @@ The interface note does not say whether a table word whose commit is followed by
 Not covered by the bench:
 
 - ``pix_tready`` staying low from the last sample of a level until it is idle, since idle cannot be seen exactly at the ports.
+- The exact start-of-level wait where the core becomes idle and enabled only after the sample is offered (a level back to back with the one before, a level sent in the first cycle after a core reset, a level waiting for the enable, and orphan samples after the first). For the same reason only the bound of 3 edges is checked there.
+- The enable delay of at most two ``ring_clk`` cycles outside ``status``, since the other runs offer a level several ring frames after the enable set.
 - A table commit refused only because the previous word is not yet acknowledged, since ring frames cannot pace words faster than the acknowledge. It is reached only through the core reset in ``core_reset``.
 - A read of the fill level exactly during a change of several bits. Register-level simulation has no skew between bits, so DR-4 rests on the bounds above and on the crossing check in sign-off.
 
@@ -94,12 +98,13 @@ In ``workload`` the starts of consecutive strips must also be exactly 990 cycles
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic and runs the bench on each. At commit 06ca9f5 the bench caught 26 of 30 (86.7%) and 15 of 20 (75%), above the bars of 85% and 70%. Each survivor was run beside the original design on every bench run with all outputs compared at every edge, and none of them but the first below changes an output:
+Sign-off draws 30 mutants over all modules and 20 in control logic and runs the bench on each. With the bench of commit a13f8e0 on the RTL of 9c972f3 it caught 27 of 30 (90%) and 15 of 20 (75%), above the bars of 85% and 70%. Run 05 caught 26 of 30 (86.7%) and 15 of 20 from the same draw. The difference is mutant 2, which shortens the start-of-level wait in ``hog_gradient`` by a cycle (``prepare_wait``), so ``pix_tready`` rises one cycle early. The interface note did not state that wait then. It now does, the bench checks it at every start of level, and every run catches the mutant. The same sign-off run measured 100% line and 98.9% branch coverage, as run 05 did.
 
-- ``hog_gradient`` start-of-level wait shortened by a cycle (``prepare_wait``): ``pix_tready`` rises one cycle earlier after a start of level. The interface note does not state that delay, so no check of it can be written from the specification.
+The eight survivors are listed below. At commit 06ca9f5 each was run beside the original design on every bench run with all outputs compared at every edge, and none of them changes an output:
+
 - Table write clock gate on the inverted clock: the held word is static from the request to the acknowledge, so it is captured equally at the falling edge.
 - Table write enable during the rewrite step inverted (``rewrite``): the word captured one or two cycles earlier is the same held word.
-- Registered read data of TB1, LB and WA0 loaded in every cycle: a bank output changes only on a read, and none of these banks reads and writes in one cycle, so the register reloads an unchanged value.
+- Registered read data of TB1 and LB loaded in every cycle: a bank output changes only on a read, and none of these banks reads and writes in one cycle, so the register reloads an unchanged value.
 - Line-buffer slot written for every sample (``sample_needs_slot``): the stray bytes land only in the line after the last cell line, which nothing reads before the next level rewrites it.
 - ``request_pending`` dropped from the configuration copy: the stop accepts an enable set only with no word pending.
 - ``in_x`` cleared in a state where it is already 0.

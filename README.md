@@ -19,7 +19,7 @@ The design is **signed off**: `signoff run signoff/hog_detector.toml` gave SIGNO
 | die at RTL freeze | 1.5:1, long side horizontal | 2,647.68 x 1,765.26 um (4.674 mm2) | run 04, 8ad8369 |
 | clk at 10 ns, slow corner, func | setup slack at least 0 | +0.201 ns (sign-off, extracted, 5% OCV, 0.3 ns uncertainty) | run 05, 9c972f3 |
 | hold, fast corner, both modes | at least 0 | +0.022 ns | run 05, 9c972f3 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 15 of 20 (75%) | run 05, 9c972f3 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 15 of 20 (75%) | bench of a13f8e0 on the RTL of 9c972f3 (run 05: 26 of 30) |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | run 05, 9c972f3 |
 | DRC and LVS | clean, no waiver | 0 markers over 862 rules, 0 LVS faults | run 05, 9c972f3 |
 | static IR drop | at most 3% | 0.03% VDD, 0.035% VSS | run 05, 9c972f3 |
@@ -36,13 +36,13 @@ Closed:
 - the flow from synthesis to GDS (flow/): scan stitching in 8 chains, clock trees, global and detailed routing, a scripted ECO on the routed database, fill and streaming
 - the whole sign-off run in both modes, and the project's own checks (checks/)
 - RTL freeze
+- the start-of-level wait of `pix_tready`, stated in the interface note and checked by the bench at every start of level, which catches the one mutant that changed an output in run 05
 
 Open:
 - the locked planned size (`cells = 64000`) is twice the specification's 32,000 cells; until the lock is corrected the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells, and signoff/pending lists the item
 - metal density is not checked, since the block carries no metal fill; fill is left to chip integration
 - in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
 - clock skew at the flops is 0.68 ns on `clk` at the slow corner since far clock sinks got buffers of their own; it has no limit and costs no slack, but a tighter tree would leave more hold margin
-- one surviving mutant shortens the start-of-level wait of `pix_tready` by a cycle, a delay the interface note does not state (see the verification note)
 
 ## Tools
 
