@@ -381,6 +381,6 @@ Resets
 
 Each reset must be held low for at least 320 ns (8 ``ring_clk`` cycles), and ``clk`` and ``ring_clk`` must run during it.
 
-- ``rst_n`` alone empties the queue, discards the level in progress and clears STATUS bits 3 to 6. During it ``pix_tready`` and ``det_tvalid`` are low and the stop reads ``core_ready`` as 0. Its assertion is synchronized to ``clk``, so no memory pin changes between clock edges. After it the core copies the configuration if ``enable`` is 1, writes the held table word if it is valid, and then raises ``core_ready``. It then waits for a start of level.
+- ``rst_n`` alone empties the queue, discards the level in progress and clears STATUS bits 3 to 6. During it ``pix_tready`` and ``det_tvalid`` are low and the stop reads ``core_ready`` as 0. Its assertion is synchronized to ``clk``, so no memory pin changes between clock edges. After it the core writes the held table word if it is valid and raises ``core_ready``, and then copies the configuration if ``enable`` is 1. It then waits for a start of level.
 - ``ring_rst_n`` alone clears CONTROL, ``write_refused`` and the frame state, so ``enable`` reads 0. THRESHOLD, GEOMETRY, TABLE_ADDRESS, TABLE_DATA and the held word are not reset by it. The core finishes the level in progress with its own copy of the configuration, then idles.
 - Both together leave the detector idle, with ``enable`` clear and the registers that ``ring_rst_n`` does not reset unchanged.
