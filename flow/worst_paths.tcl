@@ -107,6 +107,31 @@ foreach {side label reset} {max setup recovery min hold removal} {
 }
 lappend lines {*}$resets
 
+# PORT GROUPS
+# The worst setup and hold slack of the paths from each input group and to each output group, against the budgets
+# in the mode's constraints.
+lappend lines "" [format "%-28s %9s %9s" "port group" "setup ns" "hold ns"]
+foreach {label direction patterns} {
+  "pixel inputs"     -from {pix_tdata[*] pix_tuser[*] pix_tlast pix_tvalid}
+  "pix_tready"       -to   {pix_tready}
+  "det_tready"       -from {det_tready}
+  "detection outputs" -to  {det_tdata[*] det_tvalid}
+  "ring inputs"      -from {ring_in_data[*] ring_in_valid}
+  "ring outputs"     -to   {ring_out_data[*] ring_out_valid}
+} {
+  set ports [get_ports $patterns]
+  set slacks {}
+  foreach side {max min} {
+    set ends [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      lappend slacks "none"
+    } else {
+      lappend slacks [format %+.3f [expr {1e9 * [[lindex $ends 0] slack]}]]
+    }
+  }
+  lappend lines [format "%-28s %9s %9s" $label {*}$slacks]
+}
+
 set report $build/reports/worst_paths_${mode}_$corner.txt
 set channel [open $report w]
 puts $channel [join $lines \n]
