@@ -111,6 +111,7 @@ $(BUILD)/reports/routed.png: $(BUILD)/final.gds flow/picture.py
 # The own checks run even when the sign-off run fails, and either failure fails the target.
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/reports/routed.png
 	signoff run signoff/hog_detector.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) views_spef || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -195,3 +196,54 @@ checks:
 	[ $$failed -eq 0 ]
 
 .PHONY: checks $(OWN_CHECKS)
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlists, Liberty and SDC in $(BUILD)/views, from the final database. Each timing view is written in a
+# session of its own with one corner loaded, from that corner's own extraction. The LEF and the Liberty files are
+# committed in views/ (update_views), and sign-off holds them equal to the ones built here.
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode)_slow_1p08V_125C.lib $(VIEWS)/hog_detector_$(mode)_fast_1p32V_m40C.lib)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode).sdc)
+SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
+export SIGNOFF_OUT
+
+views: $(VIEWS)/hog_detector.gds $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v $(VIEW_LIBERTY) $(VIEW_SDC)
+
+$(VIEWS)/hog_detector.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS)
+	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
+
+$(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS)
+	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
+
+$(BUILD)/view_work/edges_%.tcl: $(BUILD)/view_work/final_%.spef flow/view_edges.tcl $(KIT_SETTINGS) constraints/func.sdc
+	$(call run_stage,view_edges_$*,CORNER=$* SPEF=$< $(OPENROAD) flow/view_edges.tcl)
+
+$(VIEWS)/hog_detector_%_slow_1p08V_125C.lib: $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/edges_slow.tcl constraints/view_%.sdc flow/view_liberty.tcl $(KIT_SETTINGS)
+	$(call run_stage,view_liberty_$*_slow,MODE=$* CORNER=slow SPEF=$< $(OPENROAD) flow/view_liberty.tcl)
+
+$(VIEWS)/hog_detector_%_fast_1p32V_m40C.lib: $(BUILD)/view_work/final_fast.spef $(BUILD)/view_work/edges_fast.tcl constraints/view_%.sdc flow/view_liberty.tcl $(KIT_SETTINGS)
+	$(call run_stage,view_liberty_$*_fast,MODE=$* CORNER=fast SPEF=$< $(OPENROAD) flow/view_liberty.tcl)
+
+$(VIEWS)/hog_detector_%.sdc: constraints/view_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The sign-off parasitics are handed over as extracted by the sign-off run.
+views_spef:
+	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  if [ ! -f $$spef ]; then echo "views_spef: missing $$spef"; exit 1; fi; \
+	  cp $$spef $(VIEWS)/hog_detector_$$corner.spef || exit 1; \
+	done
+
+update_views: $(VIEWS)/hog_detector.lef $(VIEW_LIBERTY)
+	cp $^ views/
+
+signoff: views
+
+.PHONY: views views_spef update_views

@@ -100,3 +100,12 @@ load_ff = 10
 [[mutants.keep]]
 module = "hog_clock_gate"
 reason = "the wrapper holds only the kit's clock gate cell, whose clock pin is a clock net"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/hog_detector.lef"
+built = "build/views/hog_detector.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

@@ -1,0 +1,1056 @@
+# Written by flow/view_abstract.tcl from the final database
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO hog_detector
+  FOREIGN hog_detector 0 0 ;
+  CLASS BLOCK ;
+  SIZE 2647.68 BY 1765.26 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2462.3 0 2462.5 0.72 ;
+    END
+  END clk
+  PIN det_tdata[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 951.2 2647.68 951.4 ;
+    END
+  END det_tdata[0]
+  PIN det_tdata[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 881.9 2647.68 882.1 ;
+    END
+  END det_tdata[10]
+  PIN det_tdata[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 917.6 2647.68 917.8 ;
+    END
+  END det_tdata[11]
+  PIN det_tdata[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 884 2647.68 884.2 ;
+    END
+  END det_tdata[12]
+  PIN det_tdata[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 936.5 2647.68 936.7 ;
+    END
+  END det_tdata[13]
+  PIN det_tdata[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 875.6 2647.68 875.8 ;
+    END
+  END det_tdata[14]
+  PIN det_tdata[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 900.8 2647.68 901 ;
+    END
+  END det_tdata[15]
+  PIN det_tdata[16]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 919.7 2647.68 919.9 ;
+    END
+  END det_tdata[16]
+  PIN det_tdata[17]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 871.4 2647.68 871.6 ;
+    END
+  END det_tdata[17]
+  PIN det_tdata[18]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 944.9 2647.68 945.1 ;
+    END
+  END det_tdata[18]
+  PIN det_tdata[19]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 867.2 2647.68 867.4 ;
+    END
+  END det_tdata[19]
+  PIN det_tdata[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 888.2 2647.68 888.4 ;
+    END
+  END det_tdata[1]
+  PIN det_tdata[20]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 921.8 2647.68 922 ;
+    END
+  END det_tdata[20]
+  PIN det_tdata[21]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 863 2647.68 863.2 ;
+    END
+  END det_tdata[21]
+  PIN det_tdata[22]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 860.9 2647.68 861.1 ;
+    END
+  END det_tdata[22]
+  PIN det_tdata[23]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 938.6 2647.68 938.8 ;
+    END
+  END det_tdata[23]
+  PIN det_tdata[24]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 869.3 2647.68 869.5 ;
+    END
+  END det_tdata[24]
+  PIN det_tdata[25]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 923.9 2647.68 924.1 ;
+    END
+  END det_tdata[25]
+  PIN det_tdata[26]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 854.6 2647.68 854.8 ;
+    END
+  END det_tdata[26]
+  PIN det_tdata[27]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 892.4 2647.68 892.6 ;
+    END
+  END det_tdata[27]
+  PIN det_tdata[28]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 890.3 2647.68 890.5 ;
+    END
+  END det_tdata[28]
+  PIN det_tdata[29]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 850.4 2647.68 850.6 ;
+    END
+  END det_tdata[29]
+  PIN det_tdata[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 926 2647.68 926.2 ;
+    END
+  END det_tdata[2]
+  PIN det_tdata[30]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 894.5 2647.68 894.7 ;
+    END
+  END det_tdata[30]
+  PIN det_tdata[31]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 846.2 2647.68 846.4 ;
+    END
+  END det_tdata[31]
+  PIN det_tdata[32]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 844.1 2647.68 844.3 ;
+    END
+  END det_tdata[32]
+  PIN det_tdata[33]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 842 2647.68 842.2 ;
+    END
+  END det_tdata[33]
+  PIN det_tdata[34]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 928.1 2647.68 928.3 ;
+    END
+  END det_tdata[34]
+  PIN det_tdata[35]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 949.1 2647.68 949.3 ;
+    END
+  END det_tdata[35]
+  PIN det_tdata[36]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 877.7 2647.68 877.9 ;
+    END
+  END det_tdata[36]
+  PIN det_tdata[37]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 940.7 2647.68 940.9 ;
+    END
+  END det_tdata[37]
+  PIN det_tdata[38]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 898.7 2647.68 898.9 ;
+    END
+  END det_tdata[38]
+  PIN det_tdata[39]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 879.8 2647.68 880 ;
+    END
+  END det_tdata[39]
+  PIN det_tdata[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 831.5 2647.68 831.7 ;
+    END
+  END det_tdata[3]
+  PIN det_tdata[40]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 848.3 2647.68 848.5 ;
+    END
+  END det_tdata[40]
+  PIN det_tdata[41]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 947 2647.68 947.2 ;
+    END
+  END det_tdata[41]
+  PIN det_tdata[42]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 829.4 2647.68 829.6 ;
+    END
+  END det_tdata[42]
+  PIN det_tdata[43]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 856.7 2647.68 856.9 ;
+    END
+  END det_tdata[43]
+  PIN det_tdata[44]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 930.2 2647.68 930.4 ;
+    END
+  END det_tdata[44]
+  PIN det_tdata[45]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 902.9 2647.68 903.1 ;
+    END
+  END det_tdata[45]
+  PIN det_tdata[46]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 865.1 2647.68 865.3 ;
+    END
+  END det_tdata[46]
+  PIN det_tdata[47]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 837.8 2647.68 838 ;
+    END
+  END det_tdata[47]
+  PIN det_tdata[48]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 825.2 2647.68 825.4 ;
+    END
+  END det_tdata[48]
+  PIN det_tdata[49]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 905 2647.68 905.2 ;
+    END
+  END det_tdata[49]
+  PIN det_tdata[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 896.6 2647.68 896.8 ;
+    END
+  END det_tdata[4]
+  PIN det_tdata[50]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 833.6 2647.68 833.8 ;
+    END
+  END det_tdata[50]
+  PIN det_tdata[51]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 852.5 2647.68 852.7 ;
+    END
+  END det_tdata[51]
+  PIN det_tdata[52]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 907.1 2647.68 907.3 ;
+    END
+  END det_tdata[52]
+  PIN det_tdata[53]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 873.5 2647.68 873.7 ;
+    END
+  END det_tdata[53]
+  PIN det_tdata[54]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 932.3 2647.68 932.5 ;
+    END
+  END det_tdata[54]
+  PIN det_tdata[55]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 942.8 2647.68 943 ;
+    END
+  END det_tdata[55]
+  PIN det_tdata[56]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 909.2 2647.68 909.4 ;
+    END
+  END det_tdata[56]
+  PIN det_tdata[57]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 886.1 2647.68 886.3 ;
+    END
+  END det_tdata[57]
+  PIN det_tdata[58]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 821 2647.68 821.2 ;
+    END
+  END det_tdata[58]
+  PIN det_tdata[59]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 839.9 2647.68 840.1 ;
+    END
+  END det_tdata[59]
+  PIN det_tdata[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 911.3 2647.68 911.5 ;
+    END
+  END det_tdata[5]
+  PIN det_tdata[60]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 816.8 2647.68 817 ;
+    END
+  END det_tdata[60]
+  PIN det_tdata[61]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 934.4 2647.68 934.6 ;
+    END
+  END det_tdata[61]
+  PIN det_tdata[62]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 835.7 2647.68 835.9 ;
+    END
+  END det_tdata[62]
+  PIN det_tdata[63]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 913.4 2647.68 913.6 ;
+    END
+  END det_tdata[63]
+  PIN det_tdata[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 814.7 2647.68 814.9 ;
+    END
+  END det_tdata[6]
+  PIN det_tdata[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 827.3 2647.68 827.5 ;
+    END
+  END det_tdata[7]
+  PIN det_tdata[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 858.8 2647.68 859 ;
+    END
+  END det_tdata[8]
+  PIN det_tdata[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 915.5 2647.68 915.7 ;
+    END
+  END det_tdata[9]
+  PIN det_tready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 823.1 2647.68 823.3 ;
+    END
+  END det_tready
+  PIN det_tvalid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2646.96 818.9 2647.68 819.1 ;
+    END
+  END det_tvalid
+  PIN pix_tdata[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 629.9 0.72 630.1 ;
+    END
+  END pix_tdata[0]
+  PIN pix_tdata[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 642.5 0.72 642.7 ;
+    END
+  END pix_tdata[1]
+  PIN pix_tdata[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 644.6 0.72 644.8 ;
+    END
+  END pix_tdata[2]
+  PIN pix_tdata[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 640.4 0.72 640.6 ;
+    END
+  END pix_tdata[3]
+  PIN pix_tdata[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 653 0.72 653.2 ;
+    END
+  END pix_tdata[4]
+  PIN pix_tdata[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 634.1 0.72 634.3 ;
+    END
+  END pix_tdata[5]
+  PIN pix_tdata[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 659.3 0.72 659.5 ;
+    END
+  END pix_tdata[6]
+  PIN pix_tdata[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 655.1 0.72 655.3 ;
+    END
+  END pix_tdata[7]
+  PIN pix_tlast
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 632 0.72 632.2 ;
+    END
+  END pix_tlast
+  PIN pix_tready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 646.7 0.72 646.9 ;
+    END
+  END pix_tready
+  PIN pix_tuser[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 650.9 0.72 651.1 ;
+    END
+  END pix_tuser[0]
+  PIN pix_tuser[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 638.3 0.72 638.5 ;
+    END
+  END pix_tuser[1]
+  PIN pix_tuser[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 661.4 0.72 661.6 ;
+    END
+  END pix_tuser[2]
+  PIN pix_tuser[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 648.8 0.72 649 ;
+    END
+  END pix_tuser[3]
+  PIN pix_tuser[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 657.2 0.72 657.4 ;
+    END
+  END pix_tuser[4]
+  PIN pix_tvalid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 636.2 0.72 636.4 ;
+    END
+  END pix_tvalid
+  PIN ring_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2481.5 1764.54 2481.7 1765.26 ;
+    END
+  END ring_clk
+  PIN ring_in_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2435.9 1764.54 2436.1 1765.26 ;
+    END
+  END ring_in_data[0]
+  PIN ring_in_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2438.3 1764.54 2438.5 1765.26 ;
+    END
+  END ring_in_data[1]
+  PIN ring_in_data[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2440.7 1764.54 2440.9 1765.26 ;
+    END
+  END ring_in_data[2]
+  PIN ring_in_data[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2443.1 1764.54 2443.3 1765.26 ;
+    END
+  END ring_in_data[3]
+  PIN ring_in_data[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2445.5 1764.54 2445.7 1765.26 ;
+    END
+  END ring_in_data[4]
+  PIN ring_in_data[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2447.9 1764.54 2448.1 1765.26 ;
+    END
+  END ring_in_data[5]
+  PIN ring_in_data[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2450.3 1764.54 2450.5 1765.26 ;
+    END
+  END ring_in_data[6]
+  PIN ring_in_data[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2452.7 1764.54 2452.9 1765.26 ;
+    END
+  END ring_in_data[7]
+  PIN ring_in_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2455.1 1764.54 2455.3 1765.26 ;
+    END
+  END ring_in_valid
+  PIN ring_out_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2457.5 1764.54 2457.7 1765.26 ;
+    END
+  END ring_out_data[0]
+  PIN ring_out_data[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2459.9 1764.54 2460.1 1765.26 ;
+    END
+  END ring_out_data[1]
+  PIN ring_out_data[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2462.3 1764.54 2462.5 1765.26 ;
+    END
+  END ring_out_data[2]
+  PIN ring_out_data[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2464.7 1764.54 2464.9 1765.26 ;
+    END
+  END ring_out_data[3]
+  PIN ring_out_data[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2467.1 1764.54 2467.3 1765.26 ;
+    END
+  END ring_out_data[4]
+  PIN ring_out_data[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2469.5 1764.54 2469.7 1765.26 ;
+    END
+  END ring_out_data[5]
+  PIN ring_out_data[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2471.9 1764.54 2472.1 1765.26 ;
+    END
+  END ring_out_data[6]
+  PIN ring_out_data[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2474.3 1764.54 2474.5 1765.26 ;
+    END
+  END ring_out_data[7]
+  PIN ring_out_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2476.7 1764.54 2476.9 1765.26 ;
+    END
+  END ring_out_valid
+  PIN ring_rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2479.1 1764.54 2479.3 1765.26 ;
+    END
+  END ring_rst_n
+  PIN rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2435.9 0 2436.1 0.72 ;
+    END
+  END rst_n
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2450.3 0 2450.5 0.72 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2464.7 0 2464.9 0.72 ;
+    END
+  END scan_in[0]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2467.1 0 2467.3 0.72 ;
+    END
+  END scan_in[1]
+  PIN scan_in[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2469.5 0 2469.7 0.72 ;
+    END
+  END scan_in[2]
+  PIN scan_in[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2471.9 0 2472.1 0.72 ;
+    END
+  END scan_in[3]
+  PIN scan_in[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2474.3 0 2474.5 0.72 ;
+    END
+  END scan_in[4]
+  PIN scan_in[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2476.7 0 2476.9 0.72 ;
+    END
+  END scan_in[5]
+  PIN scan_in[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2479.1 0 2479.3 0.72 ;
+    END
+  END scan_in[6]
+  PIN scan_in[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2481.5 0 2481.7 0.72 ;
+    END
+  END scan_in[7]
+  PIN scan_mode
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2438.3 0 2438.5 0.72 ;
+    END
+  END scan_mode
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2459.9 0 2460.1 0.72 ;
+    END
+  END scan_out[0]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2452.7 0 2452.9 0.72 ;
+    END
+  END scan_out[1]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2447.9 0 2448.1 0.72 ;
+    END
+  END scan_out[2]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2443.1 0 2443.3 0.72 ;
+    END
+  END scan_out[3]
+  PIN scan_out[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2455.1 0 2455.3 0.72 ;
+    END
+  END scan_out[4]
+  PIN scan_out[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2445.5 0 2445.7 0.72 ;
+    END
+  END scan_out[5]
+  PIN scan_out[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2440.7 0 2440.9 0.72 ;
+    END
+  END scan_out[6]
+  PIN scan_out[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT  2457.5 0 2457.7 0.72 ;
+    END
+  END scan_out[7]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  11.24 1700.24 2636.44 1710.24 ;
+        RECT  11.24 1600.24 2636.44 1610.24 ;
+        RECT  11.24 1500.24 2636.44 1510.24 ;
+        RECT  11.24 1400.24 2636.44 1410.24 ;
+        RECT  11.24 1300.24 2636.44 1310.24 ;
+        RECT  11.24 1200.24 2636.44 1210.24 ;
+        RECT  11.24 1100.24 2636.44 1110.24 ;
+        RECT  11.24 1000.24 2636.44 1010.24 ;
+        RECT  11.24 900.24 2636.44 910.24 ;
+        RECT  11.24 800.24 2636.44 810.24 ;
+        RECT  11.24 700.24 2636.44 710.24 ;
+        RECT  11.24 600.24 2636.44 610.24 ;
+        RECT  11.24 500.24 2636.44 510.24 ;
+        RECT  11.24 400.24 2636.44 410.24 ;
+        RECT  11.24 300.24 2636.44 310.24 ;
+        RECT  11.24 200.24 2636.44 210.24 ;
+        RECT  11.24 100.24 2636.44 110.24 ;
+        RECT  11.24 1749.02 2636.44 1754.02 ;
+        RECT  11.24 11.24 2636.44 16.24 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  11.24 1650.24 2636.44 1660.24 ;
+        RECT  11.24 1550.24 2636.44 1560.24 ;
+        RECT  11.24 1450.24 2636.44 1460.24 ;
+        RECT  11.24 1350.24 2636.44 1360.24 ;
+        RECT  11.24 1250.24 2636.44 1260.24 ;
+        RECT  11.24 1150.24 2636.44 1160.24 ;
+        RECT  11.24 1050.24 2636.44 1060.24 ;
+        RECT  11.24 950.24 2636.44 960.24 ;
+        RECT  11.24 850.24 2636.44 860.24 ;
+        RECT  11.24 750.24 2636.44 760.24 ;
+        RECT  11.24 650.24 2636.44 660.24 ;
+        RECT  11.24 550.24 2636.44 560.24 ;
+        RECT  11.24 450.24 2636.44 460.24 ;
+        RECT  11.24 350.24 2636.44 360.24 ;
+        RECT  11.24 250.24 2636.44 260.24 ;
+        RECT  11.24 150.24 2636.44 160.24 ;
+        RECT  11.24 50.24 2636.44 60.24 ;
+        RECT  21.24 1739.02 2626.44 1744.02 ;
+        RECT  21.24 21.24 2626.44 26.24 ;
+    END
+  END VSS
+  OBS
+    LAYER Metal1 ;
+     RECT  0 0 2647.68 1765.26 ;
+    LAYER Metal2 ;
+     RECT  0 0 2647.68 1765.26 ;
+    LAYER Metal3 ;
+     RECT  0 0 2647.68 1765.26 ;
+    LAYER Metal4 ;
+     RECT  0 0 2647.68 1765.26 ;
+    LAYER Metal5 ;
+     RECT  0 0 2647.68 1765.26 ;
+    LAYER TopMetal1 ;
+     RECT  0 0 2647.68 1765.26 ;
+  END
+END hog_detector
+END LIBRARY

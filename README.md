@@ -42,6 +42,7 @@ Open:
 - metal density is not checked, since the block carries no metal fill; fill is left to chip integration
 - in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
 - clock skew at the flops is 0.68 ns on `clk` at the slow corner since far clock sinks got buffers of their own; it has no limit and costs no slack, but a tighter tree would leave more hold margin
+- the flow's fast-corner parasitics (routed and final) carry 0.79 times the extracted capacitance, not 0.88, because `adjust_rc` scales the extracted values and not the last adjustment; the ECO's fast-corner hold repair therefore saw about 11% too little capacitance. Sign-off extracts its own parasitics and passed, and the hand-off views use an extraction of their own
 - one surviving mutant shortens the start-of-level wait of `pix_tready` by a cycle, a delay the interface note does not state (see the verification note)
 
 ## Tools
@@ -59,8 +60,10 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make gds` | the flow on to the routed, repaired and streamed design |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks; it takes about two hours |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
+| `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds |
+| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report, hand-off views |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run, the sign-off parasitics into `build/views/` and the own checks; it takes about two hours |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
 
@@ -76,5 +79,6 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage |
 | checks/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
+| views/ | the generated LEF and Liberty views for chip integration |
 | doc/ | specification, interface, verification and design review |
 | runs/ | the run table, the records of runs that decided something, and the sign-off figures |
