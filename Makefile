@@ -246,4 +246,9 @@ update_views: $(VIEWS)/hog_detector.lef $(VIEW_LIBERTY)
 
 signoff: views
 
-.PHONY: views views_spef update_views
+check_views:
+	$(call run_check,views,1800,tclsh checks/views.tcl)
+
+OWN_CHECKS += check_views
+
+.PHONY: views views_spef update_views check_views
