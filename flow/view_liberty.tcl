@@ -18,7 +18,7 @@ source $build/view_work/edges_$corner.tcl
 
 # TIMING MODEL
 # write_timing_model sets the port delays, port loads and derates aside, so the arcs are the block's own nominal
-# timing at this corner, from the clock pins with an ideal edge.
+# timing at this corner, at the input edges of the port driver. Without derates they carry no on-chip variation.
 file mkdir $build/views
 write_timing_model -library_name hog_detector_${mode}_$corner_name $liberty.raw
 
