@@ -128,8 +128,10 @@ $(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/gds $(BUILD)/
 # The own checks run even when the sign-off run fails, and either failure fails the target. They are started
 # through CHECKS_MAKE, since a recipe line that names $(MAKE) runs under make -n, and this one would start sign-off.
 CHECKS_MAKE = $(MAKE) checks
+VIEWS_SPEF_MAKE = $(MAKE) views_spef
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/reports/routed.png
 	signoff run signoff/hog_detector.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	$(VIEWS_SPEF_MAKE) || status=1; \
 	$(CHECKS_MAKE) || status=1; \
 	exit $$status
 
@@ -215,14 +217,73 @@ checks:
 
 .PHONY: checks $(OWN_CHECKS)
 
+SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
+export SIGNOFF_OUT
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlists, Liberty and SDC in $(BUILD)/views, from the final database. Each timing view is written in a
+# session of its own with one corner loaded, from that corner's own extraction. The LEF and the Liberty files are
+# committed in views/ (update_views), and sign-off holds them equal to the ones built here.
+VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode)_slow_1p08V_125C.lib $(VIEWS)/hog_detector_$(mode)_fast_1p32V_m40C.lib)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode).sdc)
+SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
+export SIGNOFF_OUT
+
+views: $(VIEWS)/hog_detector.gds $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v $(VIEW_LIBERTY) $(VIEW_SDC)
+
+$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/gds $(BUILD)/final.gds)
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
+
+$(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
+
+$(BUILD)/view_work/edges_slow.tcl: $(call stamp,view_edges_slow,$(STAMPS)/view_extract $(BUILD)/view_work/final_slow.spef flow/view_edges.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,view_edges_slow,CORNER=slow SPEF=$(BUILD)/view_work/final_slow.spef $(OPENROAD) flow/view_edges.tcl)
+$(BUILD)/view_work/edges_fast.tcl: $(call stamp,view_edges_fast,$(STAMPS)/view_extract $(BUILD)/view_work/final_fast.spef flow/view_edges.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,view_edges_fast,CORNER=fast SPEF=$(BUILD)/view_work/final_fast.spef $(OPENROAD) flow/view_edges.tcl)
+
+$(VIEWS)/hog_detector_%_slow_1p08V_125C.lib: $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/edges_slow.tcl constraints/view_%.sdc flow/view_liberty.tcl $(KIT_SETTINGS)
+	$(call run_stage,view_liberty_$*_slow,MODE=$* CORNER=slow SPEF=$< $(OPENROAD) flow/view_liberty.tcl)
+
+$(VIEWS)/hog_detector_%_fast_1p32V_m40C.lib: $(BUILD)/view_work/final_fast.spef $(BUILD)/view_work/edges_fast.tcl constraints/view_%.sdc flow/view_liberty.tcl $(KIT_SETTINGS)
+	$(call run_stage,view_liberty_$*_fast,MODE=$* CORNER=fast SPEF=$< $(OPENROAD) flow/view_liberty.tcl)
+
+$(VIEWS)/hog_detector_%.sdc: constraints/view_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The sign-off parasitics are handed over as extracted by the sign-off run.
+views_spef:
+	@for corner in slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  if [ ! -f $$spef ]; then echo "views_spef: missing $$spef"; exit 1; fi; \
+	  cp $$spef $(VIEWS)/hog_detector_$$corner.spef || exit 1; \
+	done
+
+update_views: $(VIEWS)/hog_detector.lef $(VIEW_LIBERTY)
+	cp $^ views/
+
+signoff: views
+
+check_views:
+	$(call run_check,views,1800,tclsh checks/views.tcl)
+
+OWN_CHECKS += check_views
+
+.PHONY: views views_spef update_views check_views
+
 # PATH REPORTS
 # The path reports read the final database with the extraction of the sign-off run that judged it, so they follow
 # make signoff.
 # PATH_REPORT_RUN names that run in the document.
-SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
 PATH_REPORT ?= doc/path_report.rst
 PATH_REPORT_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
-export SIGNOFF_OUT
 
 path_report: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json
 	$(call run_stage,path_report,PATH_REPORT=$(PATH_REPORT) PATH_REPORT_RUN="$(PATH_REPORT_RUN)" $(OPENROAD) flow/path_report.tcl)

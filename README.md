@@ -59,10 +59,12 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make gds` | the flow on to the routed, repaired and streamed design |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
+| `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds |
+| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report, hand-off views |
 | `make path_report` | writes doc/path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the sign-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks; it takes about two hours |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run, the sign-off parasitics into `build/views/` and the own checks; it takes about two hours |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
 
@@ -78,5 +80,6 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage |
 | checks/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
+| views/ | the generated LEF and Liberty views for chip integration |
 | doc/ | specification, interface, verification and design review |
 | runs/ | the run table, the records of runs that decided something, and the sign-off figures |
