@@ -186,7 +186,8 @@ proc free_scan_enable {} {
 
 # EXTRACTION
 # The kit's rules are nominal. Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, which
-# here is the coupling and ground capacitance scaled by 1.12 and 0.88, so each corner gets its own SPEF.
+# here is the coupling and ground capacitance scaled by 1.12 and 0.88, so each corner gets its own SPEF. adjust_rc
+# scales the extracted values, not the last adjustment, so each corner's factor is applied as it stands.
 set rc_scale(slow) 1.12
 set rc_scale(fast) 0.88
 proc extract_corners {name} {
@@ -194,11 +195,8 @@ proc extract_corners {name} {
   set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
-  set applied 1.0
   foreach corner $corner_names {
-    set factor [expr {$rc_scale($corner) / $applied}]
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    set applied $rc_scale($corner)
+    adjust_rc -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
     write_spef $build/${name}_$corner.spef
   }
 }
