@@ -49,13 +49,15 @@ set pins_before [net_pins]
 set cells_before [llength [$block getInsts]]
 
 # REPAIR
-# Slew, then hold, then setup are repaired against the extracted corners with small margins. The long table write
-# nets to the bank data pins are the usual slew misses. New and resized cells are legalized, and only their nets
-# are routed again.
+# Slew, then hold, then setup are repaired against the extracted corners. The long table write nets to the bank
+# data pins are the usual slew misses. The setup margin of 0.25 ns and hold margin of 0.04 ns keep sign-off at or
+# above the +0.2 ns and +0.02 ns that earlier runs reached, since this extraction still differs from sign-off's by
+# a few tens of picoseconds on single paths. New and resized cells are legalized, and only their nets are routed
+# again.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.02
-repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.04
+repair_timing -setup -setup_margin 0.25 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
