@@ -96,8 +96,14 @@ $(BUILD)/reports/final_shift_summary.txt: $(BUILD)/final.odb flow/report_mode.tc
 
 PYTHON ?= python3
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
-	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds)
+$(BUILD)/final_unfilled.gds: $(BUILD)/final.odb flow/gds.py
+	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds)
+
+# METAL FILL
+# Activ, GatPoly and metal fill go into the streamed top cell, and sign-off reads the filled GDS.
+FILL_THREADS ?= 4
+$(BUILD)/final.gds: $(BUILD)/final_unfilled.gds flow/fill.py
+	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $< $@)
 
 # Layout pictures of the placed and the routed design
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
