@@ -7,6 +7,10 @@ synth = "build/synth.v"
 odb = "build/final.odb"
 gds = "build/final.gds"
 
+# The GDS carries Activ, GatPoly and metal fill (flow/fill.py), so DRC runs the kit's density rules too.
+[decks]
+density = true
+
 [limits]
 # The specification plans about 32,000 cells; the locked planned size is twice that,
 # so the ratio is tightened to hold synthesis to 1.5 times 32,000.
