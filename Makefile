@@ -113,8 +113,14 @@ $(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/fin
 
 PYTHON ?= python3
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final.odb flow/gds.py,PYTHON)
-	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds)
+$(BUILD)/final_unfilled.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final.odb flow/gds.py,PYTHON)
+	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds)
+
+# METAL FILL
+# Activ, GatPoly and metal fill go into the streamed top cell, and sign-off reads the filled GDS.
+FILL_THREADS ?= 4
+$(BUILD)/final.gds: $(call stamp,fill,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/fill.py,PYTHON FILL_THREADS)
+	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $@)
 
 # Layout pictures of the placed and the routed design
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
@@ -122,7 +128,7 @@ $(BUILD)/placed.def: $(call stamp,placed_def,$(STAMPS)/cts $(BUILD)/cts.odb flow
 	$(call run_stage,placed_def,STAGE=cts DEF=$(BUILD)/placed.def $(OPENROAD) flow/export_def.tcl)
 $(BUILD)/reports/placed.png: $(call stamp,picture_placed,$(STAMPS)/placed_def $(BUILD)/placed.def flow/picture.py,PYTHON)
 	$(call run_stage,picture_placed,$(PYTHON) flow/picture.py $(BUILD)/placed.def $@)
-$(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/gds $(BUILD)/final.gds flow/picture.py,PYTHON)
+$(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/fill $(BUILD)/final.gds flow/picture.py,PYTHON)
 	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final.gds $@)
 
 # The own checks run even when the sign-off run fails, and either failure fails the target. They are started
@@ -233,7 +239,7 @@ export SIGNOFF_OUT
 
 views: $(VIEWS)/hog_detector.gds $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v $(VIEW_LIBERTY) $(VIEW_SDC)
 
-$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/gds $(BUILD)/final.gds)
+$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/fill $(BUILD)/final.gds)
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
