@@ -122,14 +122,14 @@ FILL_THREADS ?= 4
 $(BUILD)/final.gds: $(call stamp,fill,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/fill.py,PYTHON FILL_THREADS)
 	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $@)
 
-# Layout pictures of the placed and the routed design
+# Layout pictures of the placed and the routed design, the latter without fill
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
 $(BUILD)/placed.def: $(call stamp,placed_def,$(STAMPS)/cts $(BUILD)/cts.odb flow/export_def.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,placed_def,STAGE=cts DEF=$(BUILD)/placed.def $(OPENROAD) flow/export_def.tcl)
 $(BUILD)/reports/placed.png: $(call stamp,picture_placed,$(STAMPS)/placed_def $(BUILD)/placed.def flow/picture.py,PYTHON)
 	$(call run_stage,picture_placed,$(PYTHON) flow/picture.py $(BUILD)/placed.def $@)
-$(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/fill $(BUILD)/final.gds flow/picture.py,PYTHON)
-	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final.gds $@)
+$(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/picture.py,PYTHON)
+	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final_unfilled.gds $@)
 
 # The own checks run even when the sign-off run fails, and either failure fails the target. They are started
 # through CHECKS_MAKE, since a recipe line that names $(MAKE) runs under make -n, and this one would start sign-off.
