@@ -1,15 +1,15 @@
 name,figure,value
 hog_detector,bench_cycles_per_strip,990
-hog_detector,cell_area_um2,952268
+hog_detector,cell_area_um2,952295
 hog_detector,core_area_um2,4.41061e+06
 hog_detector,die_area_um2,4.67384e+06
 hog_detector,excepted_endpoints,28666
 hog_detector,exceptions,21
-hog_detector,hold_slack_ns,0.02176
+hog_detector,hold_slack_ns,0.030588
 hog_detector,max_delays_ns,50
 hog_detector,period_ns,10
-hog_detector,power_mw,40.5787
-hog_detector,setup_slack_ns,0.20066
+hog_detector,power_mw,41.4265
+hog_detector,setup_slack_ns,0.341668
 hog_detector,synth_cells,31964
 hog_detector,timed_endpoints,45014
-hog_detector,wire_length_um,2.54746e+06
+hog_detector,wire_length_um,2.54794e+06
