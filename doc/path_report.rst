@@ -1,10 +1,10 @@
 Setup paths through the table broadcast and the shift network
 =============================================================
 
-Written by flow/path_report.tcl (``make path_report``) from run 05 (commit 9c972f3). Do not edit it by hand. It reads:
+Written by flow/path_report.tcl (``make path_report``) from run 08, release 1.0 (commit 2c788d0). Do not edit it by hand. It reads:
 
 - the final database, build/final.odb
-- the sign-off extraction of that database at the slow corner, build/signoff/full3/parasitics/slow_1p08V_125C.spef, from a sign-off run whose verdict was PASS
+- the sign-off extraction of that database at the slow corner, build/signoff/release/parasitics/slow_1p08V_125C.spef, from a sign-off run whose verdict was PASS
 - the functional constraints, constraints/func.sdc
 
 The specification names the table broadcast, which fans 128 bits out to the knot selectors of every lane, and the shift network, which moves each lane sum by up to four lane positions toward the accumulator banks, as the block's two timing risks. Each section below gives the worst setup path of one of them at the slow corner (slow_1p08V_125C), with sign-off's 5% late derate on cells and nets and the 0.3 ns setup uncertainty.
@@ -30,35 +30,35 @@ Summary
      - Wire cost (ns)
      - Stages
    * - Broadcast
-     - 5.593
-     - 3.304
-     - 3.253
-     - 0.051
+     - 5.813
+     - 3.187
+     - 3.140
+     - 0.047
      - 1.136
-     - 2.117
-     - 2.168
+     - 2.004
+     - 2.051
      - 6
    * - Shift network
-     - 7.257
-     - 1.933
-     - 1.918
-     - 0.015
-     - 0.896
-     - 1.022
-     - 1.036
+     - 7.381
+     - 1.848
+     - 1.831
+     - 0.017
+     - 0.746
+     - 1.084
+     - 1.101
      - 5
 
-- In the broadcast path the wires' load accounts for 2.117 ns (65%) of the 3.253 ns cell delay, so with the wire delay the wires cost 2.168 ns of the 3.304 ns data path.
-- In the shift network path the wires' load accounts for 1.022 ns (53%) of the 1.918 ns cell delay, so with the wire delay the wires cost 1.036 ns of the 1.933 ns data path.
+- In the broadcast path the wires' load accounts for 2.004 ns (64%) of the 3.140 ns cell delay, so with the wire delay the wires cost 2.051 ns of the 3.187 ns data path.
+- In the shift network path the wires' load accounts for 1.084 ns (59%) of the 1.831 ns cell delay, so with the wire delay the wires cost 1.101 ns of the 1.848 ns data path.
 
 Broadcast
 ---------
 
 - Startpoint ``g_lane[0].u_lane.tb0_read_data[13]$_DFFE_PP_`` at (1013.3, 1326.8) um
 - Endpoint ``g_lane[2].u_lane.knot_at0[5]$_DFF_P_`` at (1427.5, 1047.1) um
-- Clock network delay 2.948 ns at the launching register, 2.577 ns at the capturing one
-- Setup time 0.467 ns, uncertainty 0.300 ns, clock reconvergence pessimism 0.037 ns
-- Slack 5.593 ns
+- Clock network delay 3.113 ns at the launching register, 2.834 ns at the capturing one
+- Setup time 0.457 ns, uncertainty 0.300 ns, clock reconvergence pessimism 0.037 ns
+- Slack 5.813 ns
 
 .. list-table::
    :header-rows: 1
@@ -76,82 +76,82 @@ Broadcast
    * - ``g_lane[0].u_lane.tb0_read_data[13]$_DFFE_PP_/Q``
      - sg13g2_sdfrbpq_1
      - 2
-     - 487.1
-     - 71.5
-     - 66.5
-     - 0.649
+     - 487.7
+     - 67.9
+     - 62.9
+     - 0.632
      - 0.003
      - 0.320
-     - 0.328
+     - 0.312
    * - ``fanout22798/X``
      - sg13g2_buf_1
      - 8
-     - 709.4
-     - 165.5
-     - 144.2
-     - 0.963
-     - 0.037
+     - 714.5
+     - 154.3
+     - 132.9
+     - 0.908
+     - 0.033
      - 0.202
-     - 0.761
+     - 0.706
    * - ``place20916/X``
      - sg13g2_buf_1
      - 6
-     - 169.0
-     - 46.0
-     - 29.3
-     - 0.544
+     - 170.8
+     - 50.1
+     - 33.4
+     - 0.551
      - 0.003
      - 0.217
-     - 0.327
+     - 0.334
    * - ``_39797_/X``
      - sg13g2_mux2_1
      - 1
      - 10.3
-     - 4.6
-     - 1.7
-     - 0.264
+     - 4.7
+     - 1.8
+     - 0.272
      - 0.000
      - 0.189
-     - 0.075
+     - 0.084
    * - ``_39798_/Y``
      - sg13g2_a22oi_1
      - 1
      - 106.4
-     - 31.0
-     - 28.3
-     - 0.301
+     - 27.8
+     - 25.0
+     - 0.278
      - 0.004
      - 0.079
-     - 0.222
+     - 0.199
    * - ``_39804_/Y``
      - sg13g2_a21oi_1
      - 1
-     - 161.6
-     - 33.3
-     - 30.7
-     - 0.533
+     - 162.6
+     - 31.0
+     - 28.4
+     - 0.498
      - 0.004
      - 0.129
-     - 0.404
+     - 0.370
    * - Total
      -
      -
      -
      -
      -
-     - 3.253
-     - 0.051
+     - 3.140
+     - 0.047
      - 1.136
-     - 2.117
+     - 2.004
 
 Shift network
 -------------
 
-- Startpoint ``u_window_acc.lane_input[0][9]$_DFFE_PP_`` at (1831.7, 529.2) um
-- Endpoint ``u_window_acc.shift_sum[4][9]$_DFFE_PP_`` at (1542.7, 378.0) um
-- Clock network delay 3.010 ns at the launching register, 2.720 ns at the capturing one
-- Setup time 0.396 ns, uncertainty 0.300 ns, clock reconvergence pessimism 0.176 ns
-- Slack 7.257 ns
+- Startpoint ``u_window_acc.lane_input[5][13]$_DFFE_PP_`` at (1793.8, 514.1) um
+- Endpoint ``u_window_acc.shift_sum[5][13]$_DFFE_PP_`` at (1539.4, 381.8) um
+- Clock network delay 3.103 ns at the launching register, 2.850 ns at the capturing one
+- Setup time 0.383 ns, uncertainty 0.300 ns, clock reconvergence pessimism 0.166 ns
+- Slack 7.381 ns
 
 .. list-table::
    :header-rows: 1
@@ -166,65 +166,65 @@ Shift network
      - Wire delay (ns)
      - Cell delay, pin loads only (ns)
      - Added by wire load (ns)
-   * - ``u_window_acc.lane_input[0][9]$_DFFE_PP_/Q``
+   * - ``u_window_acc.lane_input[5][13]$_DFFE_PP_/Q``
      - sg13g2_sdfrbpq_1
-     - 6
-     - 214.6
-     - 47.7
-     - 31.5
-     - 0.521
-     - 0.006
-     - 0.387
-     - 0.134
-   * - ``_44894_/Y``
-     - sg13g2_a22oi_1
-     - 1
-     - 13.8
-     - 5.9
-     - 3.1
-     - 0.233
-     - 0.000
-     - 0.147
-     - 0.086
-   * - ``_44896_/Y``
+     - 4
+     - 130.2
+     - 32.8
+     - 22.0
+     - 0.465
+     - 0.003
+     - 0.359
+     - 0.106
+   * - ``_42498_/Y``
      - sg13g2_nand2_1
-     - 1
-     - 50.5
-     - 14.0
-     - 11.4
-     - 0.207
-     - 0.001
-     - 0.092
-     - 0.115
-   * - ``_44897_/Y``
-     - sg13g2_a221oi_1
-     - 1
-     - 206.5
-     - 42.3
-     - 39.0
-     - 0.661
-     - 0.006
-     - 0.143
-     - 0.519
-   * - ``_44899_/Y``
+     - 2
+     - 117.8
+     - 26.3
+     - 20.3
+     - 0.247
+     - 0.003
+     - 0.085
+     - 0.162
+   * - ``_42502_/Y``
+     - sg13g2_inv_1
+     - 3
+     - 127.2
+     - 31.4
+     - 22.9
+     - 0.256
+     - 0.004
+     - 0.080
+     - 0.176
+   * - ``_42522_/Y``
      - sg13g2_o21ai_1
      - 1
-     - 21.7
-     - 7.6
-     - 5.1
-     - 0.295
+     - 212.4
+     - 45.2
+     - 42.0
+     - 0.666
+     - 0.008
+     - 0.132
+     - 0.535
+   * - ``_42523_/Y``
+     - sg13g2_o21ai_1
+     - 1
+     - 8.3
+     - 3.7
+     - 1.1
+     - 0.196
      - 0.000
-     - 0.128
-     - 0.168
+     - 0.091
+     - 0.105
    * - Total
      -
      -
      -
      -
      -
-     - 1.918
-     - 0.015
-     - 0.896
-     - 1.022
+     - 1.831
+     - 0.017
+     - 0.746
+     - 1.084
 
 In the timing with pin loads only the clock tree has no wires either, so the launching register's clock to output there also sees a slightly different clock slew.

@@ -225,6 +225,8 @@ Crossings, all through ``hog_sync``:
 - The configuration (threshold and the geometry table) is copied by the core at the synchronized rising edge of ``enable``, and after a core reset if ``enable`` is 1. The stop refuses configuration writes while ``enable`` is 1 or the core is busy, so the copied data is static.
 - Status bits (idle, core ready, sticky errors, queue flags) cross one bit at a time as levels. The queue fill level crosses Gray-coded, since it moves by at most one a cycle.
 
+Each clock has one tree from its port. Leaf clusters hold at most eight sinks, because the kit's fanout limit of 8 holds on clock nets too, and every register and clock gate sits at its tree's full depth, with a leaf buffer beside it even where it stands alone on the die edge. The tree builder balances the gated trees only in whole buffers from its own wire estimate, so after it has run the flow brings each clock gate tree and each fifth-level branch of the register tree to the latest tree's mean arrival with delay buffers at its root, estimating clock wires with Metal4's RC, which matches the routed arrivals best. The SRAM clock pins leave the tree builder and hang on taps about 0.7 ns ahead of the mean register arrival at the slow corner, because the bank inputs need up to about 1 ns of hold there and the address and write paths have the setup slack to absorb the lead.
+
 The block is hardened as one flat level with no partitions, so there is no timing across a hierarchy to check beyond the block's own sign-off, which times every path in both modes. The constraints set no clock-path transition limit, and clock-pin slew is held to the kit's Liberty limits like every other pin.
 
 Floorplan

@@ -35,7 +35,7 @@ The top-level testbench ``tb/hog_detector_tb.sv`` sees the detector only at its 
 
 At every sample offered while no level is in progress (each start of level and each orphan sample, in every run) the bench counts the ``clk`` edges at which the sample waits with ``pix_tready`` low, and fails if ``pix_tready`` is high there before a sample is offered. The interface note's start-of-level wait is checked exactly (3 edges, taken at the fourth) where the host knows the core is idle and enabled when the sample is first offered: a STATUS read has shown ``idle`` and ``core_ready`` at least two ``ring_clk`` cycles after a CONTROL read that showed the enable, with no sample taken, no reset and no CONTROL write since. Every other such sample must wait at least 3 edges. Each run fails unless at least one sample was checked exactly. The check was seen to fail on the shortened wait of mutant 2 in all twelve runs, and on a copy of the gradient unit whose ``pix_tready`` is high in its wait state.
 
-Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take about 18 s together in Verilator (17.7 s in the sign-off run of commit a13f8e0), inside the 40 s that sign-off allows. With that bench every run also passes on the synthesized and final netlists of run 05, from three random starts and from all ones (sign-off's netlist simulation, 24 of 24).
+Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take about 18 s together in Verilator (17.7 s in the sign-off run of commit a13f8e0), inside the 40 s that sign-off allows. With that bench every run also passes on the synthesized and final netlists of run 05 and of release 1.0 (run 08, commit 2c788d0), from three random starts and from all ones (sign-off's netlist simulation, 24 of 24).
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ In ``workload`` the starts of consecutive strips must also be exactly 990 cycles
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic and runs the bench on each. With the bench of commit a13f8e0 on the RTL of 9c972f3 it caught 27 of 30 (90%) and 15 of 20 (75%), above the bars of 85% and 70%. Run 05 caught 26 of 30 (86.7%) and 15 of 20 from the same draw. The difference is mutant 2, which shortens the start-of-level wait in ``hog_gradient`` by a cycle (``prepare_wait``), so ``pix_tready`` rises one cycle early. The interface note did not state that wait then. It now does, the bench checks it at every start of level, and every run catches the mutant. The same sign-off run measured 100% line and 98.9% branch coverage, as run 05 did.
+Sign-off draws 30 mutants over all modules and 20 in control logic and runs the bench on each. With the bench of commit a13f8e0 on the RTL of 9c972f3 it caught 27 of 30 (90%) and 15 of 20 (75%), above the bars of 85% and 70%, and the release run of release 1.0 (run 08, commit 2c788d0) gave the same figures. Run 05 caught 26 of 30 (86.7%) and 15 of 20 from the same draw. The difference is mutant 2, which shortens the start-of-level wait in ``hog_gradient`` by a cycle (``prepare_wait``), so ``pix_tready`` rises one cycle early. The interface note did not state that wait then. It now does, the bench checks it at every start of level, and every run catches the mutant. The same sign-off run measured 100% line and 98.9% branch coverage, as run 05 did.
 
 The eight survivors are listed below. At commit 06ca9f5 each was run beside the original design on every bench run with all outputs compared at every edge, and none of them changes an output:
 

@@ -60,3 +60,30 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0
      - 952,268 um2 cells, 50.6%
+   * - 06 clock tree
+     - 91c1aeb
+     - GDS, sign-off timing only
+     - +0.176
+     - 0
+     - +0.015
+     - 0
+     - 0 (router)
+     - 951,555 um2 cells, 50.6%
+   * - 07 fill
+     - ce4c23b
+     - filled GDS of run 05, sign-off DRC and LVS only
+     -
+     -
+     -
+     -
+     - 0 with density
+     - as run 05
+   * - 08 release 1.0
+     - 2c788d0
+     - GDS, SIGNOFF PASS at --release, make signoff from empty
+     - +0.342
+     - 0
+     - +0.031
+     - 0
+     - 0, with density
+     - 952,295 um2 cells, 50.6%

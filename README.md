@@ -4,45 +4,57 @@
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the routed design of run 05 (Metal1 to TopMetal1, without the supply straps): the table banks TB0 and TB1 and the histogram bank CH0 along the top, CH1 and LB in the west column, the accumulator banks WA0 and WA1 along the bottom, and the lanes between them. The placed design is in doc/images/placed.png.
+The routed design of release 1.0 (Metal1 to TopMetal1, without fill and supply straps): the table banks TB0 and TB1 and the histogram bank CH0 along the top, CH1 and LB in the west column, the accumulator banks WA0 and WA1 along the bottom, and the lanes between them.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/hog_detector.toml` gave SIGNOFF PASS (29 checks passed, 5 not applicable) on the routed and streamed database of run 05, built by the flow of commit 9c972f3, and the five own checks pass on it. `make signoff` in a fresh clone of commit b9267da rebuilt the same layout (identical DEF) and gave SIGNOFF PASS again with the same figures in 88 minutes. None of the open items below is a sign-off miss: one is a limit of the locked configuration and the rest are notes on what is not checked or could be better.
+Release 1.0 is commit 2c788d0, and the design is **signed off** at it. In a fresh clone with a copy of the build, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 40 minutes, identical to the one the release run judged (same DEF, GDS and netlist), gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the six own checks, in 1 h 30 min in all. The run record is runs/08_release.rst. None of the open items below is a sign-off miss.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| detections bit-exact against the model | every case | 12 of 12 bench runs pass, also on the synthesized and final netlists | run 05, 9c972f3 |
-| cycles per strip | at most 990 | 990 | workload run, run 05 |
-| cells | about 32,000 | 31,961 without buffers and ties | run 04, 8ad8369 |
-| utilization at the floorplan | 48% | 48.0% | run 04, 8ad8369 |
-| die at RTL freeze | 1.5:1, long side horizontal | 2,647.68 x 1,765.26 um (4.674 mm2) | run 04, 8ad8369 |
-| clk at 10 ns, slow corner, func | setup slack at least 0 | +0.201 ns (sign-off, extracted, 5% OCV, 0.3 ns uncertainty) | run 05, 9c972f3 |
-| hold, fast corner, both modes | at least 0 | +0.022 ns | run 05, 9c972f3 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 15 of 20 (75%) | bench of a13f8e0 on the RTL of 9c972f3 (run 05: 26 of 30) |
-| line and branch coverage | 90% | 100% lines, 98.9% branches | run 05, 9c972f3 |
-| DRC and LVS | clean, no waiver | 0 markers over 862 rules, 0 LVS faults | run 05, 9c972f3 |
-| static IR drop | at most 3% | 0.03% VDD, 0.035% VSS | run 05, 9c972f3 |
-| power at the workload | reported | 40.58 mW (typical corner) | run 05, 9c972f3 |
-| own checks | all pass | 5 of 5 | run 05, 9c972f3 |
+| scores bit-exact against the model | every test level | 12 of 12 bench runs; 24 of 24 on the synthesized and final netlists | R08 |
+| throughput | one strip every 990 cycles | 990 cycles per strip in the sustained run | R08 |
+| core clock, setup, slow corner, `func` | 100 MHz, 0.3 ns uncertainty, 5% OCV | +0.342 ns | R08 |
+| hold, fast corner, `func` | 50 ps uncertainty | +0.031 ns | R08 |
+| ring clock | 25 MHz, asynchronous, 1.0 ns setup uncertainty | ring ports +12.70 ns setup (slow), +0.106 ns hold (fast); crossings bounded to 10 ns | R08 |
+| scan shift mode | 25 MHz in both domains | setup +5.765 ns (slow), hold +0.031 ns (fast) | R08 |
+| pixel input delay | 4.0 ns, west edge | setup +1.719 ns (slow), hold +0.081 ns (fast) | R08 |
+| detection output delay | 5.0 ns, east edge | setup +3.508 ns (slow), hold +0.141 ns (fast); `det_tready` +0.579 ns | R08 |
+| ring input and output delay | 20 ns each | inputs +12.699 ns, outputs +16.958 ns (slow); hold +0.106 / +0.279 ns (fast) | R08 |
+| outline | 1.5:1, fixed at RTL freeze from 48% | die 2,647.68 x 1,765.26 um, 4,673,844 um2 (goal at most 4,673,844) | R08 |
+| pin edges | pixels west, detections east, ring north | as specified (`check_floorplan`, `check_views`) | R08 |
+| routing layers | Metal1 to Metal5 and TopMetal1; TopMetal2 for power | 0 um of signal wire on TopMetal2 | R08 |
+| static IR drop | at most 3% per rail | 0.033% VDD, 0.035% VSS | R08 |
+| cells | about 32,000 | 31,964 after synthesis (48,740 placed with tree, repair, taps and fill cells) | R08 |
+| DRC and LVS, with density | clean, no waiver | 0 markers with the density rules: 590 rules at the release bars (R08), 862 with the kit's extra rules in `make signoff`; LVS 0 faults over 212,831 instances | R08 |
+| line and branch coverage | 90% | 100% lines, 98.9% branches | R08 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 15 of 20 (75%) | R08 |
+| clock skew on `clk`, slow corner | aim 0.35 ns | 0.350 ns (run 05: 0.679 ns) | R08 |
+| workload power | reported | 41.43 mW, typical corner | R08 |
+| own checks | all pass | 6 of 6: reset X, scan shift through all 8 chains, clock layout, TM2.bR straps, path report, hand-off views | R08 |
 
-RTL freeze: the RTL is frozen at commit 9c972f3, and is unchanged since 67ad79b. Its scan netlist has 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal), fixed from then on.
+R08 is run 08, the release run of commit 2c788d0 (release 1.0, runs/08_release.rst). Slack is sign-off's, on its own extraction with 5% OCV. The worst paths behind each figure are in runs/08_release.rst and doc/path_report.rst.
+
+RTL freeze: the RTL is frozen at commit 9c972f3 and unchanged since 67ad79b. Its scan netlist has 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal), fixed since then and held by the locked outline goal. The locked `cells` figure (64,000) is a ceiling at twice the planned count, and the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells.
 
 Closed:
-- specification, interface, verification note and review table (doc/)
+- specification, interface, verification note, review table and integration notes (doc/)
 - reference model and test cases (model/, tests/cases/)
-- full-size RTL with every unit (rtl/) and the top-level bench (tb/), bit-exact, with mutants and coverage in CI
+- full-size RTL with every unit (rtl/) and the top-level bench (tb/), bit-exact, with mutants and coverage in CI; the start-of-level wait of `pix_tready` is stated and checked exactly
 - constraints for the `func` and `shift` modes (constraints/)
-- the flow from synthesis to GDS (flow/): scan stitching in 8 chains, clock trees, global and detailed routing, a scripted ECO on the routed database, fill and streaming
-- the whole sign-off run in both modes, and the project's own checks (checks/)
-- RTL freeze
-- the start-of-level wait of `pix_tready`, stated in the interface note and checked by the bench at every start of level, which catches the one mutant that changed an output in run 05
+- the flow from synthesis to GDS (flow/): scan stitching in 8 chains, balanced clock trees, global and detailed routing, a scripted ECO on the routed database, metal fill and streaming; each stage reruns only when its inputs' content changes
+- hand-off views (`make views`, views/) and the path report (doc/path_report.rst)
+- the whole sign-off run in both modes with the density rules, and the project's own checks (checks/)
+- RTL freeze, and release 1.0
 
 Open:
-- the locked planned size (`cells = 64000`) is twice the specification's 32,000 cells; until the lock is corrected the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells, and signoff/pending lists the item
-- metal density is not checked, since the block carries no metal fill; fill is left to chip integration
+- the kit's DRC deck has no rule for fill width or fill-to-fill spacing; the fill meets them by construction, and they were measured once on run 07's GDS by a script that is not committed
+- sign-off's parasitics do not include the fill, which lives only in the GDS, so the margins above leave out its coupling
 - in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
-- clock skew at the flops is 0.68 ns on `clk` at the slow corner since far clock sinks got buffers of their own; it has no limit and costs no slack, but a tighter tree would leave more hold margin
+- the Liberty views are nominal, with no on-chip variation, and their setup and hold arcs do not follow the input slew (a probe found them up to 27 ps optimistic on `ring_in` hold); no typical-corner Liberty is written, and the LEF has no antenna data (doc/integration.rst)
+- `clk` skew is 0.350 ns at the slow corner, exactly at the aim of 0.35 ns; the balancing step of about half a buffer and the tree estimate's error against extraction limit it
+- eight mutants survive (3 of 30, 5 of 20 in control logic), each with its reason in doc/verification.rst
+- the SRAMs' self-test ports are tied off in the block, so the seven macros can be tested only through function (doc/integration.rst)
 
 ## Tools
 
@@ -56,7 +68,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make bench` | the twelve bench runs through `signoff` |
 | `make cases` | regenerates tests/cases from the model and self-checks the model |
 | `make place` | synthesis to placement in `build/` |
-| `make gds` | the flow on to the routed, repaired and streamed design |
+| `make gds` | the flow on to the routed, repaired, streamed and filled design |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
@@ -65,6 +77,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make path_report` | writes doc/path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the sign-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
 | `make signoff` | the flow to GDS, the views, the whole sign-off run, the sign-off parasitics into `build/views/` and the own checks; it takes about two hours |
+| `signoff run signoff/hog_detector.toml --release` | sign-off at the release bars, with no open item allowed, on a built layout |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
 
@@ -81,5 +94,5 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | checks/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | views/ | the generated LEF and Liberty views for chip integration |
-| doc/ | specification, interface, verification and design review |
+| doc/ | specification, interface, verification, design review, integration notes and the path report |
 | runs/ | the run table, the records of runs that decided something, and the sign-off figures |
