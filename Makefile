@@ -133,11 +133,12 @@ $(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/gds $(BUILD)/
 
 # The own checks run even when the sign-off run fails, and either failure fails the target. They are started
 # through CHECKS_MAKE, since a recipe line that names $(MAKE) runs under make -n, and this one would start sign-off.
+# The sign-off parasitics and the path report come from the run that has just judged the layout.
 CHECKS_MAKE = $(MAKE) checks
-VIEWS_SPEF_MAKE = $(MAKE) views_spef
+SIGNED_VIEWS_MAKE = $(MAKE) views_spef path_report
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/reports/routed.png
 	signoff run signoff/hog_detector.toml -j $(SIGNOFF_JOBS); status=$$?; \
-	$(VIEWS_SPEF_MAKE) || status=1; \
+	$(SIGNED_VIEWS_MAKE) || status=1; \
 	$(CHECKS_MAKE) || status=1; \
 	exit $$status
 
@@ -234,8 +235,7 @@ VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode)_slow_1p08V_125C.lib $(VIEWS)/hog_detector_$(mode)_fast_1p32V_m40C.lib)
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode).sdc)
-SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
-export SIGNOFF_OUT
+PATH_REPORT := $(VIEWS)/hog_detector_path_report.rst
 
 views: $(VIEWS)/hog_detector.gds $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v $(VIEW_LIBERTY) $(VIEW_SDC)
 
@@ -274,6 +274,7 @@ views_spef:
 
 update_views: $(VIEWS)/hog_detector.lef $(VIEW_LIBERTY)
 	cp $^ views/
+	cp $(PATH_REPORT) doc/path_report.rst
 
 signoff: views
 
@@ -286,16 +287,19 @@ OWN_CHECKS += check_views
 
 # PATH REPORTS
 # The path reports read the final database with the extraction of the sign-off run that judged it, so they follow
-# make signoff.
-# PATH_REPORT_RUN names that run in the document.
-PATH_REPORT ?= doc/path_report.rst
-PATH_REPORT_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
-
+# the sign-off run in make signoff. The path report goes with the views, and doc/path_report.rst is its committed
+# copy (update_views), which check_path_report holds equal to it.
 path_report: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json
-	$(call run_stage,path_report,PATH_REPORT=$(PATH_REPORT) PATH_REPORT_RUN="$(PATH_REPORT_RUN)" $(OPENROAD) flow/path_report.tcl)
+	@mkdir -p $(VIEWS)
+	$(call run_stage,path_report,PATH_REPORT=$(PATH_REPORT) $(OPENROAD) flow/path_report.tcl)
+
+check_path_report:
+	$(call run_check,path_report,60,env PATH_REPORT=$(PATH_REPORT) bash checks/path_report.sh)
+
+OWN_CHECKS += check_path_report
 
 worst_paths: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/worst_paths_$(mode)_$(corner).txt))
 $(BUILD)/reports/worst_paths_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
 	$(call run_stage,worst_paths_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/worst_paths.tcl)
 
-.PHONY: path_report worst_paths
+.PHONY: path_report worst_paths check_path_report

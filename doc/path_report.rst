@@ -1,10 +1,10 @@
 Setup paths through the table broadcast and the shift network
 =============================================================
 
-Written by flow/path_report.tcl (``make path_report``) from run 08, release 1.0 (commit 2c788d0). Do not edit it by hand. It reads:
+Written by flow/path_report.tcl in ``make signoff``, from the sign-off run that has just judged the final layout (build/final.def, SHA-256 c020a954db9f6c88...). Do not edit it by hand. It reads:
 
 - the final database, build/final.odb
-- the sign-off extraction of that database at the slow corner, build/signoff/release/parasitics/slow_1p08V_125C.spef, from a sign-off run whose verdict was PASS
+- the sign-off extraction of that database at the slow corner, build/signoff/hog_detector/parasitics/slow_1p08V_125C.spef, from a run whose verdict was PASS
 - the functional constraints, constraints/func.sdc
 
 The specification names the table broadcast, which fans 128 bits out to the knot selectors of every lane, and the shift network, which moves each lane sum by up to four lane positions toward the accumulator banks, as the block's two timing risks. Each section below gives the worst setup path of one of them at the slow corner (slow_1p08V_125C), with sign-off's 5% late derate on cells and nets and the 0.3 ns setup uncertainty.

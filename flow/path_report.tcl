@@ -3,7 +3,6 @@ source flow/path_groups.tcl
 
 set odb $build/final.odb
 set signoff_out $::env(SIGNOFF_OUT)
-set run $::env(PATH_REPORT_RUN)
 set document $::env(PATH_REPORT)
 set work $build/path_report
 file delete -force $work
@@ -24,6 +23,12 @@ close $channel
 if {!$found} {
   error "no verdict in $signoff_report"
 }
+if {$verdict ne "PASS"} {
+  error "the sign-off run in $signoff_out gave $verdict, and the report is written only from a signed-off run"
+}
+
+# The layout is named by its DEF's content, so that a rebuild of the same layout writes the same document.
+set layout_hash [string range [lindex [exec sha256sum $build/final.def] 0] 0 15]
 
 # SLOW CORNER, EXTRACTED AND WITH PIN LOADS ONLY
 # The second corner has no parasitics, so its nets carry their pin capacitance alone and no wire delay.
@@ -148,10 +153,10 @@ proc row {cells} {
 
 set title "Setup paths through the table broadcast and the shift network"
 set lines [list $title [string repeat = [string length $title]] ""]
-lappend lines "Written by flow/path_report.tcl (\`\`make path_report\`\`) from $run. Do not edit it by hand. It reads:" ""
+lappend lines "Written by flow/path_report.tcl in \`\`make signoff\`\`, from the sign-off run that has just judged the\
+  final layout (build/final.def, SHA-256 $layout_hash...). Do not edit it by hand. It reads:" ""
 lappend lines "- the final database, $odb"
-lappend lines "- the sign-off extraction of that database at the slow corner, $spef, from a sign-off run whose verdict was\
-  $verdict"
+lappend lines "- the sign-off extraction of that database at the slow corner, $spef, from a run whose verdict was PASS"
 lappend lines "- the functional constraints, constraints/func.sdc" ""
 lappend lines "The specification names the table broadcast, which fans 128 bits out to the knot selectors of every\
   lane, and the shift network, which moves each lane sum by up to four lane positions toward the accumulator banks,\
