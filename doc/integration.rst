@@ -116,7 +116,7 @@ Clocks
 
 The seven SRAM clock pins arrive 0.74 to 0.92 ns ahead of the mean ``clk`` register arrival at the slow corner (0.31 to 0.39 ns at the fast corner), which the bank input hold times need. The ``shift`` mode has the same trees.
 
-The port budgets of the interface note (pixel inputs and ``pix_tready`` 4.0 ns, detections 5.0 ns, ring ports 20.0 ns) count from the mean register arrival of the port's clock inside the block, not from the clock port. The chip must therefore clock the registers that face the block so that their edge lines up with that mean arrival, within its own skew budget. The SDC in ``build/views/`` states the same budgets for the chip's timing. The SRAM clocks lead the mean register arrival by design (0.58 to 0.81 ns at the slow corner) and are internal to the block.
+The port budgets of the interface note (pixel inputs and ``pix_tready`` 4.0 ns, detections 5.0 ns, ring ports 20.0 ns) count from the mean register arrival of the port's clock inside the block, not from the clock port. The chip must therefore clock the registers that face the block so that their edge lines up with that mean arrival, within its own skew budget. The SDC in ``build/views/`` states the same budgets for the chip's timing. The SRAM clock lead given above is internal to the block.
 
 Resets
 ------
