@@ -223,6 +223,15 @@ checks:
 
 .PHONY: checks $(OWN_CHECKS)
 
+# KIT DECK PROBE
+# The kit's main and extra DRC rules on a small layout of known faults (TM2.bR and the fill rules), with the markers
+# of each case. It judges the kit's deck, not the design, so it is not among the own checks.
+kit_probe:
+	@mkdir -p $(BUILD)/reports
+	$(CHECK_PYTHON) checks/kit_probe.py | tee $(BUILD)/reports/kit_probe.txt
+
+.PHONY: kit_probe
+
 SIGNOFF_OUT ?= $(BUILD)/signoff/hog_detector
 export SIGNOFF_OUT
 
