@@ -38,7 +38,7 @@ def main():
     run_um = float(rules["TM2_bR_cr"])
     layers = read_text(os.path.join(DECK, "rule_decks", "layers_def.drc"), lines)
     numbers = {}
-    for name in ("topmetal2_drw", "ind_drw"):
+    for name in ("topmetal2_drw", "topmetal2_filler", "ind_drw"):
         found = re.search(rf"^{name} = get_polygons\((\d+), (\d+)\)", layers, re.M)
         if not found:
             finish(lines, f"the kit's layer definitions have no {name}")
@@ -52,7 +52,12 @@ def main():
     if not layout.has_cell(top):
         finish(lines, f"{gds} has no cell {top}")
     cell = layout.cell(top)
-    metal = db.Region(cell.begin_shapes_rec(layout.layer(*numbers["topmetal2_drw"]))).merged()
+    # Fill is metal on the mask as well, so it counts as TopMetal2 lines.
+    metal = db.Region()
+    for name in ("topmetal2_drw", "topmetal2_filler"):
+        metal += db.Region(cell.begin_shapes_rec(layout.layer(*numbers[name])))
+    metal.merge()
+    fill_count = db.Region(cell.begin_shapes_rec(layout.layer(*numbers["topmetal2_filler"]))).count()
     inductor = db.Region(cell.begin_shapes_rec(layout.layer(*numbers["ind_drw"]))).merged()
     if metal.is_empty():
         finish(lines, f"{gds} has no TopMetal2 on {numbers['topmetal2_drw'][0]}/{numbers['topmetal2_drw'][1]}")
@@ -76,12 +81,14 @@ def main():
     violations = [(distance, pair) for distance, pair in near if distance < space_um - dbu / 2]
 
     lines.append(f"TM2.bR on {gds} ({top})")
-    lines.append(f"Rule from the kit's DRC deck: TopMetal2 ({numbers['topmetal2_drw'][0]}/{numbers['topmetal2_drw'][1]})"
-                 f" lines keep {space_um:g} um apart where one of them is wider than {width_um:g} um and they run side")
-    lines.append(f"by side for more than {run_um:g} um, outside inductor regions ({inductor.count()} shapes here).")
+    lines.append(f"Rule from the kit's DRC deck: TopMetal2 lines keep {space_um:g} um apart where one of them is wider than"
+                 f" {width_um:g} um and they run side by side")
+    lines.append(f"for more than {run_um:g} um, outside inductor regions ({inductor.count()} shapes here). Drawn TopMetal2"
+                 f" ({numbers['topmetal2_drw'][0]}/{numbers['topmetal2_drw'][1]}) and its fill"
+                 f" ({numbers['topmetal2_filler'][0]}/{numbers['topmetal2_filler'][1]}) count alike.")
     lines.append("Every facing pair of TopMetal2 edges is measured where one edge runs along a wide part for more than the run.")
     lines.append("")
-    lines.append(f"TopMetal2: {metal.count()} merged shapes, {wide.count()} wide parts")
+    lines.append(f"TopMetal2: {metal.count()} merged shapes, {fill_count} of them fill, {wide.count()} wide parts")
     if near:
         distance, pair = near[0]
         box = pair.bbox()
