@@ -78,7 +78,7 @@ The die is 2,647.68 x 1,765.26 um (4.674 mm2), with the origin at its lower-left
      - x 2,436.00 to 2,481.60
      - 2.40
 
-Every pin sits on the die edge and is reached from outside on its own layer. The block uses Metal1 to TopMetal2 inside its whole outline, so the chip must place no cell, route no wire and add no fill of its own over the block, except where it joins the TopMetal2 supply straps. Chip wiring beside the block keeps the kit's spacing to the block's edge shapes, and TopMetal2 wider than 5 um keeps 5 um from the block's straps and ring (TM2.bR).
+Every pin sits on the die edge and is reached from outside on its own layer. The block uses Metal1 to TopMetal2 inside its whole outline, so the chip must place no cell, route no wire and add no fill of its own over the block, except where it joins the TopMetal2 supply straps. Chip wiring beside the block keeps the kit's spacing to the block's edge shapes, and TopMetal2 wider than 5 um keeps 5 um from the block's straps and ring (TM2.bR). Note that the kit's DRC deck gives no TM2.bR marker where both lines are wider than 5 um, so the chip's own DRC does not show that case either.
 
 Clocks
 ------
@@ -200,6 +200,8 @@ The GDS carries its own fill in the top cell ``hog_detector``, on the kit's fill
    * - TopMetal1, TopMetal2
      - 29.06%, 40.37%
      - 25 to 70%
+
+The fill shapes keep the kit's fill rules for width, fill-to-fill spacing and spacing to drawn shapes (SG13G2 Layout Rules, sections 5.6, 5.9, 5.18, 5.23 and 5.26). The kit's main and extra DRC rules check every one of them, and in ``make signoff`` of release 1.0 (run 08) they gave 0 markers. A ``--release`` run of the block leaves the extra rules out, and with them the minimum fill widths and the fill-to-fill spacings. TopMetal2 fill is drawn as 10 um squares 3 um apart, so no fill shape runs beside a line for the 50 um of TM2.bR, and ``check_straps`` counts the fill as TopMetal2 lines.
 
 The chip's fill may go up to the block outline, keeping the kit's fill-to-metal spacing from the block's edge pins. It must add no fill, slot or other shape inside the outline, over the SRAMs included. Metal4 is already near its maximum (52.27% of 60%), and the block's timing does not include the coupling of extra shapes. The block's timing was signed off without its own fill in the parasitics either, because extraction reads the database.
 

@@ -134,8 +134,8 @@ Sign-off judges the bench, the netlists and the layout. We add six checks of our
      - Utilization of the final layout, and insertion delay and skew of each clock at the slow and fast corners in both modes, one corner a session, from the flops' clock pins, with the bank clock offsets. The specification sets no limit on skew or insertion, so they are reported.
      - an unrouted database
    * - ``check_straps``
-     - TM2.bR: TopMetal2 lines keep 5 um apart where one is wider than 5 um over a run of more than 50 um, measured on the final GDS.
-     - a GDS with one strap moved 3 um from its neighbour
+     - TM2.bR: TopMetal2 lines keep 5 um apart where one is wider than 5 um over a run of more than 50 um, measured on the final GDS. TopMetal2 fill counts as TopMetal2 lines.
+     - a GDS with one strap moved 3 um from its neighbour, and one with a 100 x 6 um TopMetal2 fill line 3 um from a strap
    * - ``check_paths``
      - The worst setup path through the table broadcast and through the shift network at the slow corner, with its cell and wire delay, from the final database.
      - a database with the shift network's registers renamed
@@ -144,3 +144,35 @@ Sign-off judges the bench, the netlists and the layout. We add six checks of our
      - a fast Liberty written with the slow parasitics (16 misses, up to 276 ps), and a LEF with ``pix_tvalid`` moved to the east edge
 
 In ``check_views`` both sides leave out the port driver's own delay. A view lumps each input net into one pin capacitance, which a driver sees in full, while on the layout the wire shields part of it. With the driver timed on both sides, in a probe on the layout of run 05 (commit 9c972f3), the views read the clock pins up to 22 ps late, so their setup times were up to 22 ps short and their clock-to-output times as much too long, and the ``ring_in`` hold time up to 27 ps short.
+
+Kit rules
+---------
+
+The kit's DRC deck cannot be relied on for TM2.bR. It measures the spacing of TopMetal2 to its own wide parts, which marks a wide line beside a narrower one but gives no marker for two 10 um lines 3 um or 4.9 um apart over 100 um. Every TopMetal2 strap of the block is 10 um wide, so ``check_straps`` stands in, and signoff/pending lists ``hog_detector:drc:rule/TM2.bR`` with a ``tool:`` reason. Sign-off passes a check that has such a row and notes that nothing fails under it (seen with a row under the design check). We have not seen what a ``--release`` run does with the row, since that takes a full run.
+
+``make kit_probe`` runs the kit's main and extra rules, with sign-off's switches, on a small layout of 63 cases and lists the markers of each. Besides TM2.bR it covers the fill rules of the kit's layout rules document (SG13G2 Layout Rules, sections 5.6, 5.9, 5.18, 5.23 and 5.26): minimum and maximum width, fill-to-fill spacing, and spacing to drawn shapes and to TRANS, on every fill layer. Each of the 48 fill faults got its rule's marker, and the 9 fill pairs drawn exactly at the limits got none. The extra rules hold the minimum widths and the fill-to-fill spacings of every fill layer, and the main rules the maximum metal fill widths and most spacings to drawn shapes. Since sign-off sees every fill rule, we write no fill check of our own. Note that a ``--release`` run of a block over 10,000 cells leaves the extra rules out, so the fill widths and spacings are checked in ``make signoff`` (0 markers at release 1.0, run 08) and not at the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``make kit_probe``, commit f55da36)
+     - Expected
+     - Markers
+   * - two 10 um TopMetal2 lines 3 um apart over 100 um
+     - TM2.bR
+     - none
+   * - a 10 um and a 3 um line 3 um apart over 100 um
+     - TM2.bR
+     - TM2.bR
+   * - two 10 um lines 4.9 um apart over 100 um
+     - TM2.bR
+     - none
+   * - two 10 um lines 3 um apart over 40 um, 6 um apart over 100 um, two 4 um lines 3 um apart
+     - none
+     - none
+   * - 48 fill faults on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
+     - one rule each
+     - that rule each
+   * - 9 fill pairs at the limits
+     - none
+     - none
