@@ -243,8 +243,13 @@ $(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/fill $(BUILD)/final.g
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
-$(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+$(BUILD)/view_work/hog_detector_access.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
+
+# The hand-off LEF is the access abstract as it stands, with no antenna figures yet.
+$(VIEWS)/hog_detector.lef: $(call stamp,view_lef,$(STAMPS)/view_abstract $(BUILD)/view_work/hog_detector_access.lef)
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/view_work/hog_detector_access.lef $@
 
 $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
