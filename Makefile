@@ -289,6 +289,25 @@ OWN_CHECKS += check_views
 
 .PHONY: views views_spef update_views check_views
 
+# TRIAL TOP LEVEL
+# A die with the block as a macro and a port in front of each of its signal pins, built from the LEF alone and
+# routed, shows that a chip router reaches every pin. TRIAL_TOP_LEF names the LEF under test.
+TRIAL_TOP_LEF ?= $(VIEWS)/hog_detector.lef
+export TRIAL_TOP_LEF
+
+trial_top: $(BUILD)/trial_top/result.txt
+$(BUILD)/trial_top/result.txt: $(call stamp,trial_top,$(TRIAL_TOP_LEF) flow/trial_top.tcl $(KIT_SETTINGS),OPENROAD TRIAL_TOP_LEF)
+	$(call run_stage,trial_top,$(OPENROAD) flow/trial_top.tcl)
+
+signoff: trial_top
+
+check_trial_top:
+	$(call run_check,trial_top,600,openroad -no_init -no_splash -threads 1 -exit checks/trial_top.tcl)
+
+OWN_CHECKS += check_trial_top
+
+.PHONY: trial_top check_trial_top
+
 # PATH REPORTS
 # The path reports read the final database with the extraction of the sign-off run that judged it, so they follow
 # make signoff.
