@@ -235,9 +235,9 @@ foreach name $signal_pins {
   }
 
   # clearance to the obstructions
-  # OpenROAD's router lets a wire abut a block's obstruction where the wire meets a pin on the block edge, while
-  # most chip tools take the obstruction for metal of another net. Each wire is therefore held to its layer's
-  # minimum spacing from the obstruction here.
+  # OpenROAD's router lets a wire abut a block's obstruction where the wire meets a pin on the block edge, but a
+  # tool that reads the obstruction as metal of another net sees a short there. Each wire is therefore held to its
+  # layer's minimum spacing from the obstruction here.
   foreach group $shapes {
     foreach box $group {
       set layer_name [lindex $box 0]

@@ -19,7 +19,7 @@ Views
      - the filled stream that sign-off checked (flow/gds.py, then flow/fill.py)
    * - LEF
      - ``hog_detector.lef``
-     - flow/view_abstract.tcl: OpenROAD's abstract, with the TopMetal2 straps as VDD and VSS pins
+     - flow/view_abstract.tcl: OpenROAD's abstract, with the TopMetal2 straps as VDD and VSS pins and the obstructions cut back around the signal pins
    * - Liberty
      - ``hog_detector_func_slow_1p08V_125C.lib``, ``hog_detector_func_fast_1p32V_m40C.lib``, and the same two for ``shift``
      - flow/view_liberty.tcl: ``write_timing_model``, one corner and mode a session
@@ -40,7 +40,35 @@ Note the limits of the models:
 - The arcs are nominal. ``write_timing_model`` leaves the derates out, so the chip must apply its own 5% on-chip variation to them.
 - Setup and hold arcs do not depend on the input slew, and clock-to-output tables only on the load. With the driver timed on both sides, a probe found the views up to 22 ps optimistic on setup through the clock pins and up to 27 ps optimistic on the ``ring_in`` hold time.
 - The resets have setup arcs only, and ``scan_en`` has no arc in the ``func`` views, since case analysis holds it.
-- The LEF carries no antenna data. Its obstructions cover the whole block on Metal1 to TopMetal1, over the pins too.
+- The LEF carries no antenna data.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole block except around the signal pins. Around each one the obstruction on the pin's own layer is cut back by that layer's minimum spacing in the kit's technology LEF (0.21 um on Metal3 and Metal4), so each cut reaches 0.93 um in from the edge and is 0.62 um wide. A chip wire can therefore meet the pin without touching the obstruction. The layers above and below a pin stay obstructed, because the block routes pin nets along its edges on them, less than a micron from the pins. The chip reaches every pin on its own layer from outside the block. flow/view_abstract.tcl stops if any shape of another net lies in a cut. TopMetal2 has no obstruction.
+
+``make trial_top`` builds a trial top level from the LEF and the kit's technology LEF alone. The block is a fixed macro in a die 20.16 um larger on every side, with a port on the die edge in front of each of its 122 signal pins, on the pin's layer, and one net for each pin. OpenROAD's global and detailed routers connect them on 4 threads. ``check_trial_top`` passes when the detailed router ends with no violation, the wires of every net join its port to its pin, and every wire keeps its layer's minimum spacing from the block's obstruction. ``TRIAL_TOP_LEF`` names the LEF under test. Results of commit 8c57574 on the release 1.0 layout (the final database of commit 2c788d0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF
+     - Detailed router violations
+     - Nets joined
+     - Wires at less than the spacing from the obstruction
+     - Detailed route (s)
+     - ``check_trial_top``
+   * - release 1.0 (``views/hog_detector.lef``, commit 4e57b63)
+     - 0
+     - 122 of 122
+     - 122, each touching it
+     - 1.0
+     - FAIL
+   * - cut back (``build/views/hog_detector.lef``)
+     - 0
+     - 122 of 122
+     - 0
+     - 2.2
+     - PASS
+
+Note that OpenROAD's router accepts the release 1.0 LEF. It lets a wire abut the obstruction where the wire meets a pin on the block edge, and it routed every net of both trials as one straight wire on the pin's track. A router that reads the obstruction as metal of another net finds no legal access to those pins. The trial shows access along each pin's own track from outside the block, not access by vias or from the side.
 
 The check ``check_views`` holds the views to each other and to the layout. The LEF, Liberty files and both netlists have the same ports, directions and buses, the LEF's pins lie on the specified edges, and each port group's setup, hold and clock-to-output figures in the Liberty files lie within 2% or 10 ps of the block's own timing with the sign-off SPEF.
 
@@ -78,7 +106,7 @@ The die is 2,647.68 x 1,765.26 um (4.674 mm2), with the origin at its lower-left
      - x 2,436.00 to 2,481.60
      - 2.40
 
-Every pin sits on the die edge and is reached from outside on its own layer. The block uses Metal1 to TopMetal2 inside its whole outline, so the chip must place no cell, route no wire and add no fill of its own over the block, except where it joins the TopMetal2 supply straps. Chip wiring beside the block keeps the kit's spacing to the block's edge shapes, and TopMetal2 wider than 5 um keeps 5 um from the block's straps and ring (TM2.bR).
+Every pin sits on the die edge and is reached from outside on its own layer. The block uses Metal1 to TopMetal2 inside its whole outline, so the chip must place no cell, route no wire and add no fill of its own over the block, except where it joins the TopMetal2 supply straps and in the cuts that the LEF leaves around the signal pins. Chip wiring beside the block keeps the kit's spacing to the block's edge shapes, and TopMetal2 wider than 5 um keeps 5 um from the block's straps and ring (TM2.bR).
 
 Clocks
 ------

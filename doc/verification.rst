@@ -115,7 +115,7 @@ These are arguments backed by the side-by-side runs, not formal proofs.
 Own checks
 ----------
 
-Sign-off judges the bench, the netlists and the layout. We add six checks of our own for what it does not measure, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
+Sign-off judges the bench, the netlists and the layout. We add seven checks of our own for what it does not measure, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
 
 .. list-table::
    :header-rows: 1
@@ -142,5 +142,8 @@ Sign-off judges the bench, the netlists and the layout. We add six checks of our
    * - ``check_views``
      - The hand-off views in ``build/views``: the LEF, the four Liberty files and both netlists have the same ports, directions, buses and supply pins, and every LEF pin lies on the edge and layer of the floorplan (pixels west, detections east, the ring with its clock and reset north, ``clk``, ``rst_n`` and scan south). Per port group, mode and corner, the Liberty's setup, hold and clock-to-output times lie within 2% or 10 ps of the final layout's own, timed flat with sign-off's parasitics at the edges of the port driver.
      - a fast Liberty written with the slow parasitics (16 misses, up to 276 ps), and a LEF with ``pix_tvalid`` moved to the east edge
+   * - ``check_trial_top``
+     - The trial top level of ``make trial_top``, built from the LEF under test (``TRIAL_TOP_LEF``, by default ``build/views/hog_detector.lef``) as it is now: the detailed router finished with 0 violations, the trial has one net for each signal pin of the LEF, the wires of every net join its port to its block pin, and every wire keeps its layer's minimum spacing from the block's obstruction.
+     - the release 1.0 LEF (122 wires abut the obstruction), a database with one net's wire removed and another's ended 1 um short of its pin, a result built from another LEF, a recorded count of 3 violations, and a stopped router
 
 In ``check_views`` both sides leave out the port driver's own delay. A view lumps each input net into one pin capacitance, which a driver sees in full, while on the layout the wire shields part of it. With the driver timed on both sides, in a probe on the layout of run 05 (commit 9c972f3), the views read the clock pins up to 22 ps late, so their setup times were up to 22 ps short and their clock-to-output times as much too long, and the ``ring_in`` hold time up to 27 ps short.

@@ -73,7 +73,8 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
 | `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds |
-| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report, hand-off views |
+| `make trial_top` | a trial top level from the hand-off LEF alone (or `TRIAL_TOP_LEF`): the block as a macro with a port in front of each signal pin, routed by OpenROAD |
+| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report, hand-off views, trial top level |
 | `make path_report` | writes doc/path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the sign-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
 | `make signoff` | the flow to GDS, the views, the whole sign-off run, the sign-off parasitics into `build/views/` and the own checks; it takes about two hours |
