@@ -243,8 +243,14 @@ $(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/fill $(BUILD)/final.g
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
-$(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+# The abstract step's LEF is moved aside, and the antenna step writes the LEF of the views from it.
+VIEW_ABSTRACT_LEF := $(BUILD)/view_work/hog_detector_trimmed.lef
+$(VIEW_ABSTRACT_LEF) $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
+	mv $(VIEWS)/hog_detector.lef $(VIEW_ABSTRACT_LEF)
+
+$(VIEWS)/hog_detector.lef: $(call stamp,view_antenna,$(STAMPS)/view_abstract $(VIEW_ABSTRACT_LEF) $(BUILD)/final.odb flow/view_antenna.tcl flow/antenna_areas.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,view_antenna,ABSTRACT_LEF=$(VIEW_ABSTRACT_LEF) $(OPENROAD) flow/view_antenna.tcl)
 
 $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)

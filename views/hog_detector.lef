@@ -1,4 +1,4 @@
-# Written by flow/view_abstract.tcl from the final database
+# Written by flow/view_abstract.tcl, with antenna data from flow/view_antenna.tcl, from the final database
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -13,6 +13,8 @@ MACRO hog_detector
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.197 LAYER Metal4 ;
+    ANTENNAGATEAREA 1.4508 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2462.3 0 2462.5 0.72 ;
@@ -21,6 +23,8 @@ MACRO hog_detector
   PIN det_tdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 11.645 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 951.2 2647.68 951.4 ;
@@ -29,6 +33,8 @@ MACRO hog_detector
   PIN det_tdata[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 881.9 2647.68 882.1 ;
@@ -37,6 +43,10 @@ MACRO hog_detector
   PIN det_tdata[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 27.0079 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 2.41 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 917.6 2647.68 917.8 ;
@@ -45,6 +55,8 @@ MACRO hog_detector
   PIN det_tdata[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 884 2647.68 884.2 ;
@@ -53,6 +65,8 @@ MACRO hog_detector
   PIN det_tdata[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 59.741 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 936.5 2647.68 936.7 ;
@@ -61,6 +75,8 @@ MACRO hog_detector
   PIN det_tdata[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.557 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 875.6 2647.68 875.8 ;
@@ -69,6 +85,8 @@ MACRO hog_detector
   PIN det_tdata[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.133 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 900.8 2647.68 901 ;
@@ -77,6 +95,8 @@ MACRO hog_detector
   PIN det_tdata[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 58.455 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 919.7 2647.68 919.9 ;
@@ -85,6 +105,10 @@ MACRO hog_detector
   PIN det_tdata[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.1759 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 34.75 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 871.4 2647.68 871.6 ;
@@ -93,6 +117,8 @@ MACRO hog_detector
   PIN det_tdata[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 51.569 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 944.9 2647.68 945.1 ;
@@ -101,6 +127,8 @@ MACRO hog_detector
   PIN det_tdata[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.845 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 867.2 2647.68 867.4 ;
@@ -109,6 +137,10 @@ MACRO hog_detector
   PIN det_tdata[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.7579 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 8.794 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 888.2 2647.68 888.4 ;
@@ -117,6 +149,8 @@ MACRO hog_detector
   PIN det_tdata[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 921.8 2647.68 922 ;
@@ -125,6 +159,8 @@ MACRO hog_detector
   PIN det_tdata[21]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 863 2647.68 863.2 ;
@@ -133,6 +169,8 @@ MACRO hog_detector
   PIN det_tdata[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 860.9 2647.68 861.1 ;
@@ -141,6 +179,8 @@ MACRO hog_detector
   PIN det_tdata[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.093 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 938.6 2647.68 938.8 ;
@@ -149,6 +189,8 @@ MACRO hog_detector
   PIN det_tdata[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.025 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 869.3 2647.68 869.5 ;
@@ -157,6 +199,8 @@ MACRO hog_detector
   PIN det_tdata[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.965 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 923.9 2647.68 924.1 ;
@@ -165,6 +209,8 @@ MACRO hog_detector
   PIN det_tdata[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 854.6 2647.68 854.8 ;
@@ -173,6 +219,8 @@ MACRO hog_detector
   PIN det_tdata[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 892.4 2647.68 892.6 ;
@@ -181,6 +229,8 @@ MACRO hog_detector
   PIN det_tdata[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.941 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 890.3 2647.68 890.5 ;
@@ -189,6 +239,8 @@ MACRO hog_detector
   PIN det_tdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.121 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 850.4 2647.68 850.6 ;
@@ -197,6 +249,8 @@ MACRO hog_detector
   PIN det_tdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 57.521 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 926 2647.68 926.2 ;
@@ -205,6 +259,8 @@ MACRO hog_detector
   PIN det_tdata[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.845 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 894.5 2647.68 894.7 ;
@@ -213,6 +269,8 @@ MACRO hog_detector
   PIN det_tdata[31]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 846.2 2647.68 846.4 ;
@@ -221,6 +279,10 @@ MACRO hog_detector
   PIN det_tdata[32]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.6959 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 39.848 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 844.1 2647.68 844.3 ;
@@ -229,6 +291,10 @@ MACRO hog_detector
   PIN det_tdata[33]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.5999 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 21.562 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 842 2647.68 842.2 ;
@@ -237,6 +303,8 @@ MACRO hog_detector
   PIN det_tdata[34]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.61 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 928.1 2647.68 928.3 ;
@@ -245,6 +313,8 @@ MACRO hog_detector
   PIN det_tdata[35]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 4.058 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 949.1 2647.68 949.3 ;
@@ -253,6 +323,8 @@ MACRO hog_detector
   PIN det_tdata[36]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.285 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 877.7 2647.68 877.9 ;
@@ -261,6 +333,8 @@ MACRO hog_detector
   PIN det_tdata[37]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.189 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 940.7 2647.68 940.9 ;
@@ -269,6 +343,8 @@ MACRO hog_detector
   PIN det_tdata[38]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.901 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 898.7 2647.68 898.9 ;
@@ -277,6 +353,8 @@ MACRO hog_detector
   PIN det_tdata[39]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.373 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 879.8 2647.68 880 ;
@@ -285,6 +363,8 @@ MACRO hog_detector
   PIN det_tdata[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.255 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 831.5 2647.68 831.7 ;
@@ -293,6 +373,8 @@ MACRO hog_detector
   PIN det_tdata[40]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 848.3 2647.68 848.5 ;
@@ -301,6 +383,8 @@ MACRO hog_detector
   PIN det_tdata[41]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.389 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 947 2647.68 947.2 ;
@@ -309,6 +393,10 @@ MACRO hog_detector
   PIN det_tdata[42]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.8879 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 33.406 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 829.4 2647.68 829.6 ;
@@ -317,6 +405,10 @@ MACRO hog_detector
   PIN det_tdata[43]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.0799 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 34.75 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 856.7 2647.68 856.9 ;
@@ -325,6 +417,8 @@ MACRO hog_detector
   PIN det_tdata[44]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 59.799 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 930.2 2647.68 930.4 ;
@@ -333,6 +427,8 @@ MACRO hog_detector
   PIN det_tdata[45]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 902.9 2647.68 903.1 ;
@@ -341,6 +437,10 @@ MACRO hog_detector
   PIN det_tdata[46]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.9839 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 26.014 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 865.1 2647.68 865.3 ;
@@ -349,6 +449,8 @@ MACRO hog_detector
   PIN det_tdata[47]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.439 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 837.8 2647.68 838 ;
@@ -357,6 +459,10 @@ MACRO hog_detector
   PIN det_tdata[48]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.7139 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 30.718 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 825.2 2647.68 825.4 ;
@@ -365,6 +471,8 @@ MACRO hog_detector
   PIN det_tdata[49]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.572 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 905 2647.68 905.2 ;
@@ -373,6 +481,8 @@ MACRO hog_detector
   PIN det_tdata[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 896.6 2647.68 896.8 ;
@@ -381,6 +491,10 @@ MACRO hog_detector
   PIN det_tdata[50]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.8079 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 35.758 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 833.6 2647.68 833.8 ;
@@ -389,6 +503,8 @@ MACRO hog_detector
   PIN det_tdata[51]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.502 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 852.5 2647.68 852.7 ;
@@ -397,6 +513,8 @@ MACRO hog_detector
   PIN det_tdata[52]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.697 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 907.1 2647.68 907.3 ;
@@ -405,6 +523,10 @@ MACRO hog_detector
   PIN det_tdata[53]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.9059 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 2.158 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 873.5 2647.68 873.7 ;
@@ -413,6 +535,8 @@ MACRO hog_detector
   PIN det_tdata[54]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.805 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 932.3 2647.68 932.5 ;
@@ -421,6 +545,8 @@ MACRO hog_detector
   PIN det_tdata[55]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.381 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 942.8 2647.68 943 ;
@@ -429,6 +555,8 @@ MACRO hog_detector
   PIN det_tdata[56]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 909.2 2647.68 909.4 ;
@@ -437,6 +565,8 @@ MACRO hog_detector
   PIN det_tdata[57]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.601 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 886.1 2647.68 886.3 ;
@@ -445,6 +575,10 @@ MACRO hog_detector
   PIN det_tdata[58]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.8759 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 21.814 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 821 2647.68 821.2 ;
@@ -453,6 +587,8 @@ MACRO hog_detector
   PIN det_tdata[59]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 839.9 2647.68 840.1 ;
@@ -461,6 +597,8 @@ MACRO hog_detector
   PIN det_tdata[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 911.3 2647.68 911.5 ;
@@ -469,6 +607,10 @@ MACRO hog_detector
   PIN det_tdata[60]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.9999 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 29.794 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 816.8 2647.68 817 ;
@@ -477,6 +619,8 @@ MACRO hog_detector
   PIN det_tdata[61]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 934.4 2647.68 934.6 ;
@@ -485,6 +629,8 @@ MACRO hog_detector
   PIN det_tdata[62]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.807 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 835.7 2647.68 835.9 ;
@@ -493,6 +639,8 @@ MACRO hog_detector
   PIN det_tdata[63]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 913.4 2647.68 913.6 ;
@@ -501,6 +649,8 @@ MACRO hog_detector
   PIN det_tdata[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.095 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 814.7 2647.68 814.9 ;
@@ -509,6 +659,8 @@ MACRO hog_detector
   PIN det_tdata[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 827.3 2647.68 827.5 ;
@@ -517,6 +669,10 @@ MACRO hog_detector
   PIN det_tdata[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.4879 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 25.4 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 858.8 2647.68 859 ;
@@ -525,6 +681,8 @@ MACRO hog_detector
   PIN det_tdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 59.22 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 915.5 2647.68 915.7 ;
@@ -533,6 +691,10 @@ MACRO hog_detector
   PIN det_tready
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.3919 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 1.402 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 823.1 2647.68 823.3 ;
@@ -541,6 +703,8 @@ MACRO hog_detector
   PIN det_tvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.129 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 818.9 2647.68 819.1 ;
@@ -549,6 +713,8 @@ MACRO hog_detector
   PIN pix_tdata[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.805 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 629.9 0.72 630.1 ;
@@ -557,6 +723,8 @@ MACRO hog_detector
   PIN pix_tdata[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.889 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 642.5 0.72 642.7 ;
@@ -565,6 +733,8 @@ MACRO hog_detector
   PIN pix_tdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.143 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 644.6 0.72 644.8 ;
@@ -573,6 +743,8 @@ MACRO hog_detector
   PIN pix_tdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.573 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 640.4 0.72 640.6 ;
@@ -581,6 +753,8 @@ MACRO hog_detector
   PIN pix_tdata[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.951 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 653 0.72 653.2 ;
@@ -589,6 +763,8 @@ MACRO hog_detector
   PIN pix_tdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 634.1 0.72 634.3 ;
@@ -597,6 +773,8 @@ MACRO hog_detector
   PIN pix_tdata[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.317 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 659.3 0.72 659.5 ;
@@ -605,6 +783,8 @@ MACRO hog_detector
   PIN pix_tdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.997 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 655.1 0.72 655.3 ;
@@ -613,6 +793,8 @@ MACRO hog_detector
   PIN pix_tlast
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 632 0.72 632.2 ;
@@ -621,6 +803,8 @@ MACRO hog_detector
   PIN pix_tready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.413 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 646.7 0.72 646.9 ;
@@ -629,6 +813,8 @@ MACRO hog_detector
   PIN pix_tuser[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 9.389 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 650.9 0.72 651.1 ;
@@ -637,6 +823,8 @@ MACRO hog_detector
   PIN pix_tuser[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.389 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 638.3 0.72 638.5 ;
@@ -645,6 +833,8 @@ MACRO hog_detector
   PIN pix_tuser[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.505 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 661.4 0.72 661.6 ;
@@ -653,6 +843,8 @@ MACRO hog_detector
   PIN pix_tuser[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.093 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 648.8 0.72 649 ;
@@ -661,6 +853,8 @@ MACRO hog_detector
   PIN pix_tuser[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 9.113 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  0 657.2 0.72 657.4 ;
@@ -669,6 +863,12 @@ MACRO hog_detector
   PIN pix_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 116.6719 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 0.1449 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 2.938 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
         RECT  0 636.2 0.72 636.4 ;
@@ -677,6 +877,8 @@ MACRO hog_detector
   PIN ring_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.197 LAYER Metal4 ;
+    ANTENNAGATEAREA 1.4508 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2481.5 1764.54 2481.7 1765.26 ;
@@ -685,6 +887,11 @@ MACRO hog_detector
   PIN ring_in_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 88.3159 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 179.482 LAYER Metal5 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2435.9 1764.54 2436.1 1765.26 ;
@@ -693,6 +900,10 @@ MACRO hog_detector
   PIN ring_in_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.0139 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 4.282 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2438.3 1764.54 2438.5 1765.26 ;
@@ -701,6 +912,11 @@ MACRO hog_detector
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 93.3559 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 172.954 LAYER Metal5 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2440.7 1764.54 2440.9 1765.26 ;
@@ -709,6 +925,8 @@ MACRO hog_detector
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2443.1 1764.54 2443.3 1765.26 ;
@@ -717,6 +935,10 @@ MACRO hog_detector
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.3419 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 1.498 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2445.5 1764.54 2445.7 1765.26 ;
@@ -725,6 +947,12 @@ MACRO hog_detector
   PIN ring_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 80.9239 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 0.8234 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.1764 LAYER TopVia1 ;
+    ANTENNAPARTIALMETALAREA 37.8184 LAYER TopMetal1 ;
+    ANTENNAGATEAREA 0.3146 LAYER TopMetal1 ;
     PORT
       LAYER Metal4 ;
         RECT  2447.9 1764.54 2448.1 1765.26 ;
@@ -733,6 +961,9 @@ MACRO hog_detector
   PIN ring_in_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 86.129 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2450.3 1764.54 2450.5 1765.26 ;
@@ -741,6 +972,10 @@ MACRO hog_detector
   PIN ring_in_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.5099 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 1.498 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2452.7 1764.54 2452.9 1765.26 ;
@@ -749,6 +984,8 @@ MACRO hog_detector
   PIN ring_in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.533 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2455.1 1764.54 2455.3 1765.26 ;
@@ -757,6 +994,8 @@ MACRO hog_detector
   PIN ring_out_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.877 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2457.5 1764.54 2457.7 1765.26 ;
@@ -765,6 +1004,8 @@ MACRO hog_detector
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.793 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2459.9 1764.54 2460.1 1765.26 ;
@@ -773,6 +1014,8 @@ MACRO hog_detector
   PIN ring_out_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2462.3 1764.54 2462.5 1765.26 ;
@@ -781,6 +1024,8 @@ MACRO hog_detector
   PIN ring_out_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2464.7 1764.54 2464.9 1765.26 ;
@@ -789,6 +1034,8 @@ MACRO hog_detector
   PIN ring_out_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.305 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2467.1 1764.54 2467.3 1765.26 ;
@@ -797,6 +1044,8 @@ MACRO hog_detector
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.317 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2469.5 1764.54 2469.7 1765.26 ;
@@ -805,6 +1054,8 @@ MACRO hog_detector
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.793 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2471.9 1764.54 2472.1 1765.26 ;
@@ -813,6 +1064,8 @@ MACRO hog_detector
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2474.3 1764.54 2474.5 1765.26 ;
@@ -821,6 +1074,8 @@ MACRO hog_detector
   PIN ring_out_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.793 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2476.7 1764.54 2476.9 1765.26 ;
@@ -829,6 +1084,8 @@ MACRO hog_detector
   PIN ring_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.439 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2479.1 1764.54 2479.3 1765.26 ;
@@ -837,6 +1094,8 @@ MACRO hog_detector
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 13.049 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2435.9 0 2436.1 0.72 ;
@@ -845,6 +1104,8 @@ MACRO hog_detector
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 8.765 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2450.3 0 2450.5 0.72 ;
@@ -853,6 +1114,8 @@ MACRO hog_detector
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.969 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2464.7 0 2464.9 0.72 ;
@@ -861,6 +1124,8 @@ MACRO hog_detector
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.413 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2467.1 0 2467.3 0.72 ;
@@ -869,6 +1134,8 @@ MACRO hog_detector
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 3.053 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2469.5 0 2469.7 0.72 ;
@@ -877,6 +1144,8 @@ MACRO hog_detector
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.969 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2471.9 0 2472.1 0.72 ;
@@ -885,6 +1154,8 @@ MACRO hog_detector
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 6.413 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2474.3 0 2474.5 0.72 ;
@@ -893,6 +1164,8 @@ MACRO hog_detector
   PIN scan_in[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.909 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2476.7 0 2476.9 0.72 ;
@@ -901,6 +1174,8 @@ MACRO hog_detector
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 2.969 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.1092 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2479.1 0 2479.3 0.72 ;
@@ -909,6 +1184,8 @@ MACRO hog_detector
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.825 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2481.5 0 2481.7 0.72 ;
@@ -917,6 +1194,12 @@ MACRO hog_detector
   PIN scan_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 84.9559 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 1.1514 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.1764 LAYER TopVia1 ;
+    ANTENNAPARTIALMETALAREA 79.704 LAYER TopMetal1 ;
+    ANTENNAGATEAREA 0.8138 LAYER TopMetal1 ;
     PORT
       LAYER Metal4 ;
         RECT  2438.3 0 2438.5 0.72 ;
@@ -925,6 +1208,8 @@ MACRO hog_detector
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.001 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2459.9 0 2460.1 0.72 ;
@@ -933,6 +1218,8 @@ MACRO hog_detector
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2452.7 0 2452.9 0.72 ;
@@ -941,6 +1228,8 @@ MACRO hog_detector
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2447.9 0 2448.1 0.72 ;
@@ -949,6 +1238,8 @@ MACRO hog_detector
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.457 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2443.1 0 2443.3 0.72 ;
@@ -957,6 +1248,8 @@ MACRO hog_detector
   PIN scan_out[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 7.202 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2455.1 0 2455.3 0.72 ;
@@ -965,6 +1258,8 @@ MACRO hog_detector
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.457 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2445.5 0 2445.7 0.72 ;
@@ -973,6 +1268,8 @@ MACRO hog_detector
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2440.7 0 2440.9 0.72 ;
@@ -981,6 +1278,8 @@ MACRO hog_detector
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 5.825 LAYER Metal4 ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2457.5 0 2457.7 0.72 ;
