@@ -248,6 +248,119 @@ dict for {name pin} $lef_bits {
 }
 note "sides: [join [lmap {side count} $counts {string cat "$count $side"}] {, }]"
 
+# ANTENNA DATA
+# Every signal pin's antenna figures, in the built LEF and in the committed one, equal the figures recomputed from
+# the final database to the square nanometre, in which both are written. A pin's last gate and diffusion areas must
+# also be the totals over every cell pin on its net.
+source flow/antenna_areas.tcl
+
+proc lef_antenna {path} {
+  set figures {}
+  set pin ""
+  foreach line [split [read_file $path] \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      dict set figures $pin {}
+    } elseif {$pin ne "" && [regexp {^    (ANTENNA\w+) ([\d.]+) LAYER (\S+) ;$} $line -> kind value layer]} {
+      dict lappend figures $pin [list $kind $layer [expr {round($value * 1e6)}]]
+    } elseif {[string match *ANTENNA* $line]} {
+      fail "unparsed antenna line in $path: $line"
+    } elseif {$pin ne "" && $line eq "  END $pin"} {
+      set pin ""
+    }
+  }
+  return $figures
+}
+
+proc figures_text {figures} {
+  if {![llength $figures]} {
+    return "no antenna data"
+  }
+  return [join [lmap figure $figures {lassign $figure kind layer area; string cat "$kind $layer [area_text $area]"}] ", "]
+}
+
+set antenna_file $work/antenna.txt
+set log $work/antenna.log
+set settings [list env VIEWS_FIGURES=$antenna_file VIEWS_ODB=$build/final.odb]
+if {[catch {exec {*}$settings openroad -no_init -no_splash -threads 1 -exit checks/views_antenna.tcl > $log 2>@1}] ||
+    ![file readable $antenna_file]} {
+  fail "the antenna figures stopped, see $log"
+}
+set expected {}
+set totals {}
+foreach line [split [string trim [read_file $antenna_file]] \n] {
+  if {[llength $line] != 4 || ![string is integer -strict [lindex $line 3]]} {
+    fail "unparsed line in $antenna_file: $line"
+  }
+  lassign $line pin kind layer area
+  if {$kind in {NETGATEAREA NETDIFFAREA}} {
+    dict set totals $pin $kind $area
+  } else {
+    dict lappend expected $pin [list $kind $layer $area]
+  }
+}
+if {[lsort [dict keys $totals]] ne [lsort [dict keys $lef_bits]]} {
+  fail "the antenna figures cover [dict size $totals] pins, the LEF has [dict size $lef_bits] signal pins"
+}
+
+set committed_lef_file views/hog_detector.lef
+foreach path [list $lef_file $committed_lef_file] {
+  set given_figures [lef_antenna $path]
+  set count 0
+  foreach name [dict keys $lef_supplies] {
+    if {[dict exists $given_figures $name] && [llength [dict get $given_figures $name]]} {
+      miss "$path gives antenna data for the supply pin $name"
+    }
+  }
+  dict for {pin -} $lef_bits {
+    set given [expr {[dict exists $given_figures $pin] ? [dict get $given_figures $pin] : {}}]
+    set wanted [expr {[dict exists $expected $pin] ? [dict get $expected $pin] : {}}]
+    if {[lsort $given] ne [lsort $wanted]} {
+      miss "$path: $pin gives [figures_text $given], the database [figures_text $wanted]"
+    }
+    foreach kind {GATE DIFF} {
+      set last 0
+      foreach figure $given {
+        if {[lindex $figure 0] eq "ANTENNA${kind}AREA"} {
+          set last [lindex $figure 2]
+        }
+      }
+      set total [dict get $totals $pin NET${kind}AREA]
+      if {$last != $total} {
+        miss "$path: $pin gives [area_text $last] um2 as its last ANTENNA${kind}AREA, its net holds [area_text $total] um2"
+      }
+    }
+    incr count [llength $given]
+  }
+  note "antenna: $count figures on [dict size $lef_bits] pins in $path"
+}
+
+# Largest figures
+set gate_largest 0
+set joined_above {}
+set diodes {}
+set metal_largest 0
+dict for {pin figures} $expected {
+  set pin_layer [lindex [dict get $lef_bits $pin] 0]
+  foreach figure $figures {
+    lassign $figure kind layer area
+    if {$kind eq "ANTENNAGATEAREA" && $area > $gate_largest} {
+      set gate_largest $area
+      set gate_pin $pin
+    }
+    if {$kind in {ANTENNAGATEAREA ANTENNADIFFAREA} && $layer ne $pin_layer} {
+      dict set joined_above $pin 1
+    }
+    if {$kind eq "ANTENNADIFFAREA" && [lindex [dict get $netlist [regsub {\[\d+\]$} $pin ""]] 0] eq "input"} {
+      dict set diodes $pin 1
+    }
+    if {$kind eq "ANTENNAPARTIALMETALAREA" && $layer eq $pin_layer && $area > $metal_largest} {
+      set metal_largest $area
+      set metal_pin $pin
+    }
+  }
+}
+note "antenna: largest gate area [area_text $gate_largest] um2 ($gate_pin), largest pin-layer metal [area_text $metal_largest] um2 ($metal_pin), [dict size $joined_above] pins joined to their cells only above the pin layer, diffusion behind [dict size $diodes] inputs"
+
 # TIMING
 set wrapper $work/hog_detector_view.v
 set channel [open $wrapper w]
