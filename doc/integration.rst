@@ -19,7 +19,7 @@ Views
      - the filled stream that sign-off checked (flow/gds.py, then flow/fill.py)
    * - LEF
      - ``hog_detector.lef``
-     - flow/view_abstract.tcl: OpenROAD's abstract, with the TopMetal2 straps as VDD and VSS pins
+     - flow/view_abstract.tcl: OpenROAD's abstract, with the TopMetal2 straps as VDD and VSS pins, and the antenna data of each signal pin from flow/view_antenna.tcl
    * - Liberty
      - ``hog_detector_func_slow_1p08V_125C.lib``, ``hog_detector_func_fast_1p32V_m40C.lib``, and the same two for ``shift``
      - flow/view_liberty.tcl: ``write_timing_model``, one corner and mode a session
@@ -40,9 +40,149 @@ Note the limits of the models:
 - The arcs are nominal. ``write_timing_model`` leaves the derates out, so the chip must apply its own 5% on-chip variation to them.
 - Setup and hold arcs do not depend on the input slew, and clock-to-output tables only on the load. With the driver timed on both sides, a probe found the views up to 22 ps optimistic on setup through the clock pins and up to 27 ps optimistic on the ``ring_in`` hold time.
 - The resets have setup arcs only, and ``scan_en`` has no arc in the ``func`` views, since case analysis holds it.
-- The LEF carries no antenna data. Its obstructions cover the whole block on Metal1 to TopMetal1, over the pins too.
+- The LEF's obstructions cover the whole block on Metal1 to TopMetal1, over the pins too.
 
-The check ``check_views`` holds the views to each other and to the layout. The LEF, Liberty files and both netlists have the same ports, directions and buses, the LEF's pins lie on the specified edges, and each port group's setup, hold and clock-to-output figures in the Liberty files lie within 2% or 10 ps of the block's own timing with the sign-off SPEF.
+The check ``check_views`` holds the views to each other and to the layout. The LEF, Liberty files and both netlists have the same ports, directions and buses, the LEF's pins lie on the specified edges, the antenna data of the built and the committed LEF equals the figures recomputed from the final database, and each port group's setup, hold and clock-to-output figures in the Liberty files lie within 2% or 10 ps of the block's own timing with the sign-off SPEF.
+
+Antenna data
+~~~~~~~~~~~~
+
+Every signal pin of the LEF carries the antenna figures of its net inside the block, in the LEF 5.8 macro pin syntax, so that the chip's antenna check sees what hangs behind the pin. flow/view_antenna.tcl takes them from the final database after the abstract is written, and ``build/reports/view_antenna.txt`` lists every pin with its cells and figures. The figures below are from the final database of run 08.
+
+The chip's wire meets a pin on the pin's own layer (Metal3 on the west and east edges, Metal4 on the north and south edges), so the chip's check sees the block's net from that layer up. While each layer is etched, the block's net is joined to the pin only through that layer and those below it. We follow that join from the pin layer to TopMetal1 and give, each with its layer:
+
+- ``ANTENNAPARTIALMETALAREA``, the block's metal on that layer joined to the pin at that step, with the pin shape. A hierarchical check adds the pin layer's figure to the chip's own metal on that layer, as the LEF/DEF 5.8 Language Reference describes for a hierarchical antenna check. In this layout there are figures above the pin layer only where the net climbs before it reaches its cell (below).
+- ``ANTENNAPARTIALCUTAREA``, the block's cuts joined to the pin on each cut layer above the pin layer (Via3 or Via4 and up), where there are any. The reference needs only the cut layer above the pin layer.
+- ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, the sums of the kit's cell LEF areas of the cell pins joined to the pin, each given on the layer where it is first joined. The chip may assume that gate area or diffusion only from that layer up.
+
+Layers below the pin layer are left out. Metal there is joined to the pin before the chip's wiring exists, so it charges only the block's own gates, and the block's antenna check covers them (0 violations in run 08). The areas are exact, in whole square nanometres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pin layer
+     - Cells behind the pin
+     - Gate area (um2)
+     - Diffusion (um2)
+     - Joined from
+     - Pin-layer metal (um2)
+   * - ``pix_tdata[*]``, ``pix_tuser[*]``, ``pix_tlast``
+     - Metal3
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - none
+     - Metal3
+     - 0.32 to 9.39
+   * - ``pix_tvalid``
+     - Metal3
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - none
+     - Metal5
+     - 116.67
+   * - ``det_tready``
+     - Metal3
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - none
+     - Metal4
+     - 3.39
+   * - ``pix_tready``, ``det_tvalid``, 50 bits of ``det_tdata``
+     - Metal3
+     - ``sg13g2_buf_4`` output
+     - none
+     - 1.4136
+     - Metal3
+     - 0.41 to 59.80
+   * - ``det_tdata`` bits 1, 8, 11, 17, 32, 33, 42, 43, 46, 48, 50, 53, 58, 60
+     - Metal3
+     - ``sg13g2_buf_4`` output
+     - none
+     - 1.4136
+     - Metal4
+     - 3.49 to 27.01
+   * - ``clk``, ``ring_clk``
+     - Metal4
+     - ``sg13g2_buf_16`` input
+     - 1.4508
+     - none
+     - Metal4
+     - 0.20
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in[*]`` except bit 6
+     - Metal4
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - none
+     - Metal4
+     - 2.44 to 13.05
+   * - ``scan_in[6]``
+     - Metal4
+     - ``sg13g2_dlygate4sd3_1`` input
+     - 0.1092
+     - none
+     - Metal4
+     - 2.97
+   * - ``scan_mode``
+     - Metal4
+     - two ``sg13g2_mux2_1`` selects
+     - 0.8138
+     - none
+     - TopMetal1
+     - 84.96
+   * - ``scan_out[*]``
+     - Metal4
+     - ``sg13g2_buf_1`` output
+     - none
+     - 0.7086
+     - Metal4
+     - 0.37 to 7.20
+   * - ``ring_in_valid``, ``ring_in_data[3]``
+     - Metal4
+     - ``sg13g2_buf_8`` input
+     - 0.7254
+     - none
+     - Metal4
+     - 0.37 to 0.53
+   * - ``ring_in_data[6]``
+     - Metal4
+     - ``sg13g2_buf_8`` input and an ``sg13g2_antennanp`` diode
+     - 0.7254
+     - 2.0154
+     - Metal4
+     - 86.13
+   * - ``ring_in_data[0]``, ``ring_in_data[2]``
+     - Metal4
+     - ``sg13g2_buf_4`` input and an ``sg13g2_antennanp`` diode
+     - 0.3146
+     - 2.0154
+     - Metal5
+     - 88.32 to 93.36
+   * - ``ring_in_data[1]``, ``ring_in_data[4]``, ``ring_in_data[7]``
+     - Metal4
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - none
+     - Metal5
+     - 0.34 to 1.01
+   * - ``ring_in_data[5]``
+     - Metal4
+     - ``sg13g2_buf_4`` input
+     - 0.3146
+     - none
+     - TopMetal1
+     - 80.92
+   * - ``ring_out_data[*]``, ``ring_out_valid``
+     - Metal4
+     - ``sg13g2_buf_4`` output
+     - none
+     - 1.4136
+     - Metal4
+     - 0.37 to 3.32
+
+Every output has its driver's diffusion behind it, but on 14 bits of ``det_tdata`` only from Metal4. There the block's net climbs from the pin to Metal4 before it reaches the driver, so on Metal3 the chip's wire meets a stub of 3.49 to 27.01 um2 with neither diffusion nor gate behind it. The chip's gates on those nets must therefore meet the kit's ratio on Metal3 without a diode. Nine inputs are joined to their cells above the pin layer in the same way, and up to that layer the block's metal behind them is a stub too (116.67 um2 of Metal3 on ``pix_tvalid``). Only three inputs have diffusion behind them (``ring_in_data[0]``, ``[2]`` and ``[6]``), from diodes that the block's antenna repair placed, and only from the layer given. The chip may assume no diode behind any other input. The largest figures are 1.4508 um2 of gate area (``clk`` and ``ring_clk``), 116.67 um2 of pin-layer metal (``pix_tvalid``), and above the pin layer 179.48 um2 of Metal5 (``ring_in_data[0]``) and 79.70 um2 of TopMetal1 (``scan_mode``).
+
+The LEF gives no ``ANTENNAMAXAREACAR`` or ``ANTENNAMAXCUTCAR``. The kit's metal rules are cumulative, so the chip's check does not add the ratio that the block's own metal below the join gives its gates to the chip's share. The block's check holds that own ratio to the kit's limits alone. Nor are side areas given, since the kit has no side-area rules. Every figure is for the default oxide model.
 
 Outline and pins
 ----------------

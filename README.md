@@ -51,7 +51,8 @@ Open:
 - the kit's DRC deck has no rule for fill width or fill-to-fill spacing; the fill meets them by construction, and they were measured once on run 07's GDS by a script that is not committed
 - sign-off's parasitics do not include the fill, which lives only in the GDS, so the margins above leave out its coupling
 - in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
-- the Liberty views are nominal, with no on-chip variation, and their setup and hold arcs do not follow the input slew (a probe found them up to 27 ps optimistic on `ring_in` hold); no typical-corner Liberty is written, and the LEF has no antenna data (doc/integration.rst)
+- the Liberty views are nominal, with no on-chip variation, and their setup and hold arcs do not follow the input slew (a probe found them up to 27 ps optimistic on `ring_in` hold); no typical-corner Liberty is written (doc/integration.rst)
+- the LEF's antenna data gives no cumulative ratio (`ANTENNAMAXAREACAR`) of the block's own metal below each pin's join, so a chip-level check does not add it to the chip's share (doc/integration.rst)
 - `clk` skew is 0.350 ns at the slow corner, exactly at the aim of 0.35 ns; the balancing step of about half a buffer and the tree estimate's error against extraction limit it
 - eight mutants survive (3 of 30, 5 of 20 in control logic), each with its reason in doc/verification.rst
 - the SRAMs' self-test ports are tied off in the block, so the seven macros can be tested only through function (doc/integration.rst)
@@ -71,7 +72,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make gds` | the flow on to the routed, repaired, streamed and filled design |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF with the antenna data of every signal pin, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
 | `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds |
 | `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report, hand-off views |
 | `make path_report` | writes doc/path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the sign-off run in `SIGNOFF_OUT` |
