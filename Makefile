@@ -252,13 +252,13 @@ $(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/fill $(BUILD)/final.g
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
-$(BUILD)/view_work/hog_detector_access.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+# The abstract step writes the LEF with its pin cuts, and the antenna step adds each pin's antenna figures to it.
+VIEW_ABSTRACT_LEF := $(BUILD)/view_work/hog_detector_access.lef
+$(VIEW_ABSTRACT_LEF) $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
 
-# The hand-off LEF is the access abstract as it stands, with no antenna figures yet.
-$(VIEWS)/hog_detector.lef: $(call stamp,view_lef,$(STAMPS)/view_abstract $(BUILD)/view_work/hog_detector_access.lef)
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/view_work/hog_detector_access.lef $@
+$(VIEWS)/hog_detector.lef: $(call stamp,view_antenna,$(STAMPS)/view_abstract $(VIEW_ABSTRACT_LEF) $(BUILD)/final.odb flow/view_antenna.tcl flow/antenna_areas.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,view_antenna,ABSTRACT_LEF=$(VIEW_ABSTRACT_LEF) $(OPENROAD) flow/view_antenna.tcl)
 
 $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
