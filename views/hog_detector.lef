@@ -1343,9 +1343,215 @@ MACRO hog_detector
     LAYER Metal2 ;
      RECT  0 0 2647.68 1765.26 ;
     LAYER Metal3 ;
-     RECT  0 0 2647.68 1765.26 ;
+     RECT  0 0 2647.68 629.69 ;
+     RECT  0.93 629.69 2647.68 630.31 ;
+     RECT  0 630.31 2647.68 631.79 ;
+     RECT  0.93 631.79 2647.68 632.41 ;
+     RECT  0 632.41 2647.68 633.89 ;
+     RECT  0.93 633.89 2647.68 634.51 ;
+     RECT  0 634.51 2647.68 635.99 ;
+     RECT  0.93 635.99 2647.68 636.61 ;
+     RECT  0 636.61 2647.68 638.09 ;
+     RECT  0.93 638.09 2647.68 638.71 ;
+     RECT  0 638.71 2647.68 640.19 ;
+     RECT  0.93 640.19 2647.68 640.81 ;
+     RECT  0 640.81 2647.68 642.29 ;
+     RECT  0.93 642.29 2647.68 642.91 ;
+     RECT  0 642.91 2647.68 644.39 ;
+     RECT  0.93 644.39 2647.68 645.01 ;
+     RECT  0 645.01 2647.68 646.49 ;
+     RECT  0.93 646.49 2647.68 647.11 ;
+     RECT  0 647.11 2647.68 648.59 ;
+     RECT  0.93 648.59 2647.68 649.21 ;
+     RECT  0 649.21 2647.68 650.69 ;
+     RECT  0.93 650.69 2647.68 651.31 ;
+     RECT  0 651.31 2647.68 652.79 ;
+     RECT  0.93 652.79 2647.68 653.41 ;
+     RECT  0 653.41 2647.68 654.89 ;
+     RECT  0.93 654.89 2647.68 655.51 ;
+     RECT  0 655.51 2647.68 656.99 ;
+     RECT  0.93 656.99 2647.68 657.61 ;
+     RECT  0 657.61 2647.68 659.09 ;
+     RECT  0.93 659.09 2647.68 659.71 ;
+     RECT  0 659.71 2647.68 661.19 ;
+     RECT  0.93 661.19 2647.68 661.81 ;
+     RECT  0 661.81 2647.68 814.49 ;
+     RECT  0 814.49 2646.75 815.11 ;
+     RECT  0 815.11 2647.68 816.59 ;
+     RECT  0 816.59 2646.75 817.21 ;
+     RECT  0 817.21 2647.68 818.69 ;
+     RECT  0 818.69 2646.75 819.31 ;
+     RECT  0 819.31 2647.68 820.79 ;
+     RECT  0 820.79 2646.75 821.41 ;
+     RECT  0 821.41 2647.68 822.89 ;
+     RECT  0 822.89 2646.75 823.51 ;
+     RECT  0 823.51 2647.68 824.99 ;
+     RECT  0 824.99 2646.75 825.61 ;
+     RECT  0 825.61 2647.68 827.09 ;
+     RECT  0 827.09 2646.75 827.71 ;
+     RECT  0 827.71 2647.68 829.19 ;
+     RECT  0 829.19 2646.75 829.81 ;
+     RECT  0 829.81 2647.68 831.29 ;
+     RECT  0 831.29 2646.75 831.91 ;
+     RECT  0 831.91 2647.68 833.39 ;
+     RECT  0 833.39 2646.75 834.01 ;
+     RECT  0 834.01 2647.68 835.49 ;
+     RECT  0 835.49 2646.75 836.11 ;
+     RECT  0 836.11 2647.68 837.59 ;
+     RECT  0 837.59 2646.75 838.21 ;
+     RECT  0 838.21 2647.68 839.69 ;
+     RECT  0 839.69 2646.75 840.31 ;
+     RECT  0 840.31 2647.68 841.79 ;
+     RECT  0 841.79 2646.75 842.41 ;
+     RECT  0 842.41 2647.68 843.89 ;
+     RECT  0 843.89 2646.75 844.51 ;
+     RECT  0 844.51 2647.68 845.99 ;
+     RECT  0 845.99 2646.75 846.61 ;
+     RECT  0 846.61 2647.68 848.09 ;
+     RECT  0 848.09 2646.75 848.71 ;
+     RECT  0 848.71 2647.68 850.19 ;
+     RECT  0 850.19 2646.75 850.81 ;
+     RECT  0 850.81 2647.68 852.29 ;
+     RECT  0 852.29 2646.75 852.91 ;
+     RECT  0 852.91 2647.68 854.39 ;
+     RECT  0 854.39 2646.75 855.01 ;
+     RECT  0 855.01 2647.68 856.49 ;
+     RECT  0 856.49 2646.75 857.11 ;
+     RECT  0 857.11 2647.68 858.59 ;
+     RECT  0 858.59 2646.75 859.21 ;
+     RECT  0 859.21 2647.68 860.69 ;
+     RECT  0 860.69 2646.75 861.31 ;
+     RECT  0 861.31 2647.68 862.79 ;
+     RECT  0 862.79 2646.75 863.41 ;
+     RECT  0 863.41 2647.68 864.89 ;
+     RECT  0 864.89 2646.75 865.51 ;
+     RECT  0 865.51 2647.68 866.99 ;
+     RECT  0 866.99 2646.75 867.61 ;
+     RECT  0 867.61 2647.68 869.09 ;
+     RECT  0 869.09 2646.75 869.71 ;
+     RECT  0 869.71 2647.68 871.19 ;
+     RECT  0 871.19 2646.75 871.81 ;
+     RECT  0 871.81 2647.68 873.29 ;
+     RECT  0 873.29 2646.75 873.91 ;
+     RECT  0 873.91 2647.68 875.39 ;
+     RECT  0 875.39 2646.75 876.01 ;
+     RECT  0 876.01 2647.68 877.49 ;
+     RECT  0 877.49 2646.75 878.11 ;
+     RECT  0 878.11 2647.68 879.59 ;
+     RECT  0 879.59 2646.75 880.21 ;
+     RECT  0 880.21 2647.68 881.69 ;
+     RECT  0 881.69 2646.75 882.31 ;
+     RECT  0 882.31 2647.68 883.79 ;
+     RECT  0 883.79 2646.75 884.41 ;
+     RECT  0 884.41 2647.68 885.89 ;
+     RECT  0 885.89 2646.75 886.51 ;
+     RECT  0 886.51 2647.68 887.99 ;
+     RECT  0 887.99 2646.75 888.61 ;
+     RECT  0 888.61 2647.68 890.09 ;
+     RECT  0 890.09 2646.75 890.71 ;
+     RECT  0 890.71 2647.68 892.19 ;
+     RECT  0 892.19 2646.75 892.81 ;
+     RECT  0 892.81 2647.68 894.29 ;
+     RECT  0 894.29 2646.75 894.91 ;
+     RECT  0 894.91 2647.68 896.39 ;
+     RECT  0 896.39 2646.75 897.01 ;
+     RECT  0 897.01 2647.68 898.49 ;
+     RECT  0 898.49 2646.75 899.11 ;
+     RECT  0 899.11 2647.68 900.59 ;
+     RECT  0 900.59 2646.75 901.21 ;
+     RECT  0 901.21 2647.68 902.69 ;
+     RECT  0 902.69 2646.75 903.31 ;
+     RECT  0 903.31 2647.68 904.79 ;
+     RECT  0 904.79 2646.75 905.41 ;
+     RECT  0 905.41 2647.68 906.89 ;
+     RECT  0 906.89 2646.75 907.51 ;
+     RECT  0 907.51 2647.68 908.99 ;
+     RECT  0 908.99 2646.75 909.61 ;
+     RECT  0 909.61 2647.68 911.09 ;
+     RECT  0 911.09 2646.75 911.71 ;
+     RECT  0 911.71 2647.68 913.19 ;
+     RECT  0 913.19 2646.75 913.81 ;
+     RECT  0 913.81 2647.68 915.29 ;
+     RECT  0 915.29 2646.75 915.91 ;
+     RECT  0 915.91 2647.68 917.39 ;
+     RECT  0 917.39 2646.75 918.01 ;
+     RECT  0 918.01 2647.68 919.49 ;
+     RECT  0 919.49 2646.75 920.11 ;
+     RECT  0 920.11 2647.68 921.59 ;
+     RECT  0 921.59 2646.75 922.21 ;
+     RECT  0 922.21 2647.68 923.69 ;
+     RECT  0 923.69 2646.75 924.31 ;
+     RECT  0 924.31 2647.68 925.79 ;
+     RECT  0 925.79 2646.75 926.41 ;
+     RECT  0 926.41 2647.68 927.89 ;
+     RECT  0 927.89 2646.75 928.51 ;
+     RECT  0 928.51 2647.68 929.99 ;
+     RECT  0 929.99 2646.75 930.61 ;
+     RECT  0 930.61 2647.68 932.09 ;
+     RECT  0 932.09 2646.75 932.71 ;
+     RECT  0 932.71 2647.68 934.19 ;
+     RECT  0 934.19 2646.75 934.81 ;
+     RECT  0 934.81 2647.68 936.29 ;
+     RECT  0 936.29 2646.75 936.91 ;
+     RECT  0 936.91 2647.68 938.39 ;
+     RECT  0 938.39 2646.75 939.01 ;
+     RECT  0 939.01 2647.68 940.49 ;
+     RECT  0 940.49 2646.75 941.11 ;
+     RECT  0 941.11 2647.68 942.59 ;
+     RECT  0 942.59 2646.75 943.21 ;
+     RECT  0 943.21 2647.68 944.69 ;
+     RECT  0 944.69 2646.75 945.31 ;
+     RECT  0 945.31 2647.68 946.79 ;
+     RECT  0 946.79 2646.75 947.41 ;
+     RECT  0 947.41 2647.68 948.89 ;
+     RECT  0 948.89 2646.75 949.51 ;
+     RECT  0 949.51 2647.68 950.99 ;
+     RECT  0 950.99 2646.75 951.61 ;
+     RECT  0 951.61 2647.68 1765.26 ;
     LAYER Metal4 ;
-     RECT  0 0 2647.68 1765.26 ;
+     RECT  0 0 2435.69 0.93 ;
+     RECT  2436.31 0 2438.09 0.93 ;
+     RECT  2438.71 0 2440.49 0.93 ;
+     RECT  2441.11 0 2442.89 0.93 ;
+     RECT  2443.51 0 2445.29 0.93 ;
+     RECT  2445.91 0 2447.69 0.93 ;
+     RECT  2448.31 0 2450.09 0.93 ;
+     RECT  2450.71 0 2452.49 0.93 ;
+     RECT  2453.11 0 2454.89 0.93 ;
+     RECT  2455.51 0 2457.29 0.93 ;
+     RECT  2457.91 0 2459.69 0.93 ;
+     RECT  2460.31 0 2462.09 0.93 ;
+     RECT  2462.71 0 2464.49 0.93 ;
+     RECT  2465.11 0 2466.89 0.93 ;
+     RECT  2467.51 0 2469.29 0.93 ;
+     RECT  2469.91 0 2471.69 0.93 ;
+     RECT  2472.31 0 2474.09 0.93 ;
+     RECT  2474.71 0 2476.49 0.93 ;
+     RECT  2477.11 0 2478.89 0.93 ;
+     RECT  2479.51 0 2481.29 0.93 ;
+     RECT  2481.91 0 2647.68 0.93 ;
+     RECT  0 0.93 2647.68 1764.33 ;
+     RECT  0 1764.33 2435.69 1765.26 ;
+     RECT  2436.31 1764.33 2438.09 1765.26 ;
+     RECT  2438.71 1764.33 2440.49 1765.26 ;
+     RECT  2441.11 1764.33 2442.89 1765.26 ;
+     RECT  2443.51 1764.33 2445.29 1765.26 ;
+     RECT  2445.91 1764.33 2447.69 1765.26 ;
+     RECT  2448.31 1764.33 2450.09 1765.26 ;
+     RECT  2450.71 1764.33 2452.49 1765.26 ;
+     RECT  2453.11 1764.33 2454.89 1765.26 ;
+     RECT  2455.51 1764.33 2457.29 1765.26 ;
+     RECT  2457.91 1764.33 2459.69 1765.26 ;
+     RECT  2460.31 1764.33 2462.09 1765.26 ;
+     RECT  2462.71 1764.33 2464.49 1765.26 ;
+     RECT  2465.11 1764.33 2466.89 1765.26 ;
+     RECT  2467.51 1764.33 2469.29 1765.26 ;
+     RECT  2469.91 1764.33 2471.69 1765.26 ;
+     RECT  2472.31 1764.33 2474.09 1765.26 ;
+     RECT  2474.71 1764.33 2476.49 1765.26 ;
+     RECT  2477.11 1764.33 2478.89 1765.26 ;
+     RECT  2479.51 1764.33 2481.29 1765.26 ;
+     RECT  2481.91 1764.33 2647.68 1765.26 ;
     LAYER Metal5 ;
      RECT  0 0 2647.68 1765.26 ;
     LAYER TopMetal1 ;
