@@ -249,20 +249,30 @@ $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v 
 $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
 
-$(BUILD)/view_work/edges_slow.tcl: $(call stamp,view_edges_slow,$(STAMPS)/view_extract $(BUILD)/view_work/final_slow.spef flow/view_edges.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
-	$(call run_stage,view_edges_slow,CORNER=slow SPEF=$(BUILD)/view_work/final_slow.spef $(OPENROAD) flow/view_edges.tcl)
-$(BUILD)/view_work/edges_fast.tcl: $(call stamp,view_edges_fast,$(STAMPS)/view_extract $(BUILD)/view_work/final_fast.spef flow/view_edges.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
-	$(call run_stage,view_edges_fast,CORNER=fast SPEF=$(BUILD)/view_work/final_fast.spef $(OPENROAD) flow/view_edges.tcl)
+# Each corner's input transition range: the port driver alone at the lightest pin, and through the chip wire at the
+# heaviest. The Liberty tables span it.
+$(BUILD)/view_work/range_slow.tcl: $(call stamp,view_range_slow,$(STAMPS)/view_extract $(BUILD)/view_work/final_slow.spef flow/view_range.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,view_range_slow,CORNER=slow SPEF=$(BUILD)/view_work/final_slow.spef $(OPENROAD) flow/view_range.tcl)
+$(BUILD)/view_work/range_fast.tcl: $(call stamp,view_range_fast,$(STAMPS)/view_extract $(BUILD)/view_work/final_fast.spef flow/view_range.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,view_range_fast,CORNER=fast SPEF=$(BUILD)/view_work/final_fast.spef $(OPENROAD) flow/view_range.tcl)
 
-$(VIEWS)/hog_detector_%_slow_1p08V_125C.lib: $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/edges_slow.tcl constraints/view_%.sdc flow/view_liberty.tcl $(KIT_SETTINGS)
-	$(call run_stage,view_liberty_$*_slow,MODE=$* CORNER=slow SPEF=$< $(OPENROAD) flow/view_liberty.tcl)
+VIEW_LIBERTY_SLOW_INPUTS := $(STAMPS)/view_extract $(STAMPS)/view_range_slow $(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/range_slow.tcl flow/view_liberty.tcl $(KIT_SETTINGS)
+VIEW_LIBERTY_FAST_INPUTS := $(STAMPS)/view_extract $(STAMPS)/view_range_fast $(BUILD)/view_work/final_fast.spef $(BUILD)/view_work/range_fast.tcl flow/view_liberty.tcl $(KIT_SETTINGS)
+$(VIEWS)/hog_detector_func_slow_1p08V_125C.lib: $(call stamp,view_liberty_func_slow,$(VIEW_LIBERTY_SLOW_INPUTS) constraints/view_func.sdc,OPENROAD)
+	$(call run_stage,view_liberty_func_slow,MODE=func CORNER=slow SPEF=$(BUILD)/view_work/final_slow.spef $(OPENROAD) flow/view_liberty.tcl)
+$(VIEWS)/hog_detector_func_fast_1p32V_m40C.lib: $(call stamp,view_liberty_func_fast,$(VIEW_LIBERTY_FAST_INPUTS) constraints/view_func.sdc,OPENROAD)
+	$(call run_stage,view_liberty_func_fast,MODE=func CORNER=fast SPEF=$(BUILD)/view_work/final_fast.spef $(OPENROAD) flow/view_liberty.tcl)
+$(VIEWS)/hog_detector_shift_slow_1p08V_125C.lib: $(call stamp,view_liberty_shift_slow,$(VIEW_LIBERTY_SLOW_INPUTS) constraints/view_shift.sdc,OPENROAD)
+	$(call run_stage,view_liberty_shift_slow,MODE=shift CORNER=slow SPEF=$(BUILD)/view_work/final_slow.spef $(OPENROAD) flow/view_liberty.tcl)
+$(VIEWS)/hog_detector_shift_fast_1p32V_m40C.lib: $(call stamp,view_liberty_shift_fast,$(VIEW_LIBERTY_FAST_INPUTS) constraints/view_shift.sdc,OPENROAD)
+	$(call run_stage,view_liberty_shift_fast,MODE=shift CORNER=fast SPEF=$(BUILD)/view_work/final_fast.spef $(OPENROAD) flow/view_liberty.tcl)
 
-$(VIEWS)/hog_detector_%_fast_1p32V_m40C.lib: $(BUILD)/view_work/final_fast.spef $(BUILD)/view_work/edges_fast.tcl constraints/view_%.sdc flow/view_liberty.tcl $(KIT_SETTINGS)
-	$(call run_stage,view_liberty_$*_fast,MODE=$* CORNER=fast SPEF=$< $(OPENROAD) flow/view_liberty.tcl)
-
-$(VIEWS)/hog_detector_%.sdc: constraints/view_%.sdc
+$(VIEWS)/hog_detector_func.sdc: $(call stamp,view_sdc_func,constraints/view_func.sdc)
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	cp constraints/view_func.sdc $@
+$(VIEWS)/hog_detector_shift.sdc: $(call stamp,view_sdc_shift,constraints/view_shift.sdc)
+	@mkdir -p $(VIEWS)
+	cp constraints/view_shift.sdc $@
 
 # The sign-off parasitics are handed over as extracted by the sign-off run.
 views_spef:
