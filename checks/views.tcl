@@ -248,6 +248,69 @@ dict for {name pin} $lef_bits {
 }
 note "sides: [join [lmap {side count} $counts {string cat "$count $side"}] {, }]"
 
+# INPUT TRANSITION LIMITS
+# Every input pin of each Liberty file states the slow end of the range that the view flow derived for its corner
+# as its max_transition. The timing below is held at both ends of that range.
+proc input_limits {path} {
+  set limits {}
+  set pin ""
+  foreach line [split [read_file $path] \n] {
+    if {[regexp {^    (pin|bus|pg_pin)\("([^"]+)"\) \{$} $line -> group name]} {
+      set pin [expr {$group eq "pin" ? $name : ""}]
+    } elseif {$pin ne "" && [regexp {^      max_transition : ([\d.]+);$} $line -> limit]} {
+      dict set limits $pin $limit
+    }
+  }
+  return $limits
+}
+
+set ranges {}
+foreach {corner corner_name} $corners {
+  set range_file $build/view_work/range_$corner.tcl
+  if {![file readable $range_file]} {
+    fail "missing $range_file"
+  }
+  unset -nocomplain transition_min transition_max
+  source $range_file
+  if {![info exists transition_min] || ![info exists transition_max] || !($transition_min > 0 && $transition_max > $transition_min)} {
+    fail "$range_file gives no input transition range"
+  }
+  dict set ranges $corner [list $transition_min $transition_max]
+  note [format "input transitions at %s: %.3f to %.3f ns" $corner_name $transition_min $transition_max]
+}
+
+set input_bits {}
+dict for {name port} $netlist {
+  lassign $port direction width
+  if {$direction ne "input"} {
+    continue
+  }
+  if {$width == 1} {
+    lappend input_bits $name
+  } else {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend input_bits "$name\[$bit\]"
+    }
+  }
+}
+foreach mode $modes {
+  foreach {corner corner_name} $corners {
+    set path $views/hog_detector_${mode}_$corner_name.lib
+    set limits [input_limits $path]
+    set expected [lindex [dict get $ranges $corner] 1]
+    set wrong {}
+    foreach bit $input_bits {
+      if {![dict exists $limits $bit] || abs([dict get $limits $bit] - $expected) > 0.0005} {
+        lappend wrong $bit
+      }
+    }
+    if {[llength $wrong]} {
+      miss "[file tail $path]: [llength $wrong] of [llength $input_bits] input pins lack max_transition $expected, first [lrange $wrong 0 3]"
+    }
+  }
+}
+note "limits: max_transition read on [llength $input_bits] input pins of [llength $liberty_files] Liberty files"
+
 # TIMING
 set wrapper $work/hog_detector_view.v
 set channel [open $wrapper w]
@@ -260,48 +323,110 @@ puts $channel "  hog_detector u_block ([join [lmap name [dict keys $netlist] {st
 puts $channel "endmodule"
 close $channel
 
+# Port groups of the report
+set groups {
+  pix_in {pix_tdata[*] pix_tuser[*] pix_tlast pix_tvalid}
+  pix_out {pix_tready}
+  det_in {det_tready}
+  det_out {det_tdata[*] det_tvalid}
+  ring_in {ring_in_data[*] ring_in_valid}
+  ring_out {ring_out_data[*] ring_out_valid}
+  reset {rst_n ring_rst_n}
+  scan_in {scan_in[*] scan_en}
+  scan_out {scan_out[*]}
+}
+
+# A view figure is never optimistic, and pessimistic by at most 10 ps: setup, hold and the latest clock-to-output
+# no shorter than the layout's and at most 10 ps longer, the earliest clock-to-output no longer and at most 10 ps
+# shorter. Every port is compared at every input transition setting.
+set bound 10.0
+set compared 0
 set threads $::env(CHECK_THREADS)
 foreach mode $modes {
   foreach {corner corner_name} $corners {
     set spef $signoff_out/parasitics/$corner_name.spef
-    set edges $build/view_work/edges_$corner.tcl
-    foreach path [list $spef $edges] {
-      if {![file readable $path]} {
-        fail "missing $path"
-      }
+    set range_file $build/view_work/range_$corner.tcl
+    if {![file readable $spef]} {
+      fail "missing $spef"
     }
     set figures {}
     foreach side {flat model} {
       set figures_file $work/${side}_${mode}_$corner.txt
       set log $work/${side}_${mode}_$corner.log
       set settings [list env VIEWS_SIDE=$side VIEWS_MODE=$mode VIEWS_CORNER=$corner VIEWS_FIGURES=$figures_file \
-        VIEWS_ODB=$build/final.odb VIEWS_SPEF=$spef VIEWS_EDGES=$edges VIEWS_WRAPPER=$wrapper \
+        VIEWS_ODB=$build/final.odb VIEWS_SPEF=$spef VIEWS_RANGE=$range_file VIEWS_WRAPPER=$wrapper \
         VIEWS_LIBERTY=$views/hog_detector_${mode}_$corner_name.lib]
       set tool [expr {$side eq "flat" ? [list openroad -no_init -no_splash -threads $threads -exit] : [list sta -no_init -no_splash -exit]}]
       if {[catch {exec {*}$settings {*}$tool checks/views_timing.tcl > $log 2>@1}] || ![file readable $figures_file]} {
         fail "the $side timing of $mode at $corner_name stopped, see $log"
       }
       foreach line [split [string trim [read_file $figures_file]] \n] {
-        if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+        if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
           fail "unparsed line in $figures_file: $line"
         }
-        dict set figures $side [lindex $line 0] [lindex $line 1] [lindex $line 2]
+        lassign $line setting port figure value
+        dict set figures $side "$setting $port $figure" $value
       }
     }
-
-    # A view figure lies within 2% or 10 ps of the layout's.
-    set groups [dict keys [dict get $figures flat]]
-    if {[llength $groups] < 8 || $groups ne [dict keys [dict get $figures model]]} {
-      fail "$mode $corner_name: the sides give the groups [dict keys [dict get $figures flat]] and [dict keys [dict get $figures model]]"
+    if {[lsort [dict keys [dict get $figures flat]]] ne [lsort [dict keys [dict get $figures model]]]} {
+      fail "$mode $corner_name: the layout and the views give figures for different ports or settings"
     }
-    foreach group $groups {
-      dict for {figure layout} [dict get $figures flat $group] {
-        set view [dict get $figures model $group $figure]
-        set allowed [expr {max(0.02 * abs($layout), 0.010)}]
-        set line [format "%-5s %-15s %-8s %-19s view %7.3f ns, layout %7.3f ns, off %6.1f ps" \
-          $mode $corner_name $group $figure $view $layout [expr {1000 * ($view - $layout)}]]
-        if {abs($view - $layout) > $allowed} {
-          miss "$line, more than [format %.1f [expr {1000 * $allowed}]] ps"
+
+    # Every port bit is timed at all five settings, but for the clocks, scan_mode, and scan_en in func.
+    set timed [lsort -unique [lmap key [dict keys [dict get $figures flat]] {lrange $key 0 1}]]
+    set untimed [expr {$mode eq "func" ? 4 : 3}]
+    set expected [expr {5 * ([dict size $lef_bits] - $untimed)}]
+    if {[llength $timed] != $expected} {
+      fail "$mode $corner_name: [llength $timed] port and setting pairs timed, $expected expected"
+    }
+
+    # Pessimism of each figure in ps, gathered by port group and figure
+    set results {}
+    dict for {key layout} [dict get $figures flat] {
+      lassign $key setting port figure
+      set view [dict get $figures model $key]
+      set pessimism [expr {1000 * ($figure eq "clock_to_output_min" ? $layout - $view : $view - $layout)}]
+      set group ""
+      foreach {name patterns} $groups {
+        foreach pattern $patterns {
+          if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+            set group $name
+            break
+          }
+        }
+        if {$group ne ""} {
+          break
+        }
+      }
+      if {$group eq ""} {
+        fail "port $port is in no group of the report"
+      }
+      dict lappend results "$group $figure" [list $pessimism $port $setting]
+      incr compared
+    }
+    foreach {group patterns} $groups {
+      foreach figure {setup hold clock_to_output_max clock_to_output_min} {
+        if {![dict exists $results "$group $figure"]} {
+          continue
+        }
+        set sorted [lsort -real -index 0 [dict get $results "$group $figure"]]
+        lassign [lindex $sorted 0] least least_port least_setting
+        lassign [lindex $sorted end] most most_port most_setting
+        set line [format "%-5s %-15s %-8s %-19s pessimism %6.1f to %6.1f ps over %3d figures" \
+          $mode $corner_name $group $figure $least $most [llength $sorted]]
+        set optimistic 0
+        set excessive 0
+        foreach result $sorted {
+          if {[lindex $result 0] < 0} {
+            incr optimistic
+          } elseif {[lindex $result 0] > $bound} {
+            incr excessive
+          }
+        }
+        if {$optimistic} {
+          miss "$line, $optimistic optimistic, worst $least_port at $least_setting"
+        } elseif {$excessive} {
+          miss "$line, $excessive over $bound ps, worst $most_port at $most_setting"
         } else {
           note $line
         }
@@ -309,6 +434,7 @@ foreach mode $modes {
     }
   }
 }
+note "timing: $compared figures compared at 5 input transition settings, each never optimistic and at most $bound ps pessimistic"
 
 set channel [open $report_file w]
 puts $channel [join $lines \n]

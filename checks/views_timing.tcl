@@ -33,74 +33,82 @@ foreach command {set_max_delay set_false_path} {
   rename ::kept_$command ::$command
 }
 
-# INPUT EDGES
-# Every input gets the edge that the port driver of the functional constraints gives it on the layout, as the views
-# were written. The driver's own delay is left out on both sides: a view lumps each input net into one pin
-# capacitance, which a driver sees in full, while on the layout the wire shields part of it.
-source $::env(VIEWS_EDGES)
-
-# PORT GROUPS
+# PORT BUDGETS
 # Every budget is set to 0 against its own clock with no uncertainty, so a slack reads directly as a figure: the setup
 # time is the period less the setup slack, the hold time the negative hold slack, and the clock-to-output times the
-# period less the setup slack and the hold slack.
-set groups {
-  pix_in {pix_tdata[*] pix_tuser[*] pix_tlast pix_tvalid}
-  pix_out {pix_tready}
-  det_in {det_tready}
-  det_out {det_tdata[*] det_tvalid}
-  ring_in {ring_in_data[*] ring_in_valid}
-  ring_out {ring_out_data[*] ring_out_valid}
-  scan_in {scan_in[*]}
-  scan_out {scan_out[*]}
+# period less the setup slack and the hold slack. Each port's slack covers only the paths through it.
+set clock_ports [get_ports {clk ring_clk}]
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk}} {
+    lappend data_ports $port
+  }
 }
-if {$mode eq "shift"} {
-  lappend groups scan_en {scan_en}
-}
-set periods [dict create]
+set periods {}
 foreach clock [all_clocks] {
   set_clock_uncertainty 0.0 $clock
   dict set periods [get_name $clock] [get_property $clock period]
 }
+set port_clocks {}
+foreach port [concat $data_ports [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name eq "scan_mode" || ($mode eq "func" && $name eq "scan_en")} {
+    continue
+  }
+  set clocks [expr {[string match ring_* $name] || $name eq "scan_in\[7\]" || $name eq "scan_out\[7\]" ? "ring_clk" : "clk"}]
+  if {$name eq "scan_en"} {
+    set clocks {clk ring_clk}
+  }
+  set add {}
+  foreach clock $clocks {
+    if {[get_property $port direction] eq "output"} {
+      set_output_delay 0.0 -clock $clock {*}$add $port
+    } else {
+      set_input_delay 0.0 -clock $clock {*}$add $port
+    }
+    set add -add_delay
+  }
+  dict set port_clocks $name $clocks
+}
+
+# INPUT TRANSITIONS
+# Both ends of the stated range on the data pins and on the clock pins, and the middle of the range on both, which
+# lies between two points of the views' tables.
+source $::env(VIEWS_RANGE)
+set middle [expr {($transition_min + $transition_max) / 2}]
+set settings {}
+foreach {data_edge clock_edge} [list $transition_min $transition_min $transition_min $transition_max \
+  $transition_max $transition_min $transition_max $transition_max $middle $middle] {
+  lappend settings [format "data_%.4f_clock_%.4f" $data_edge $clock_edge] $data_edge $clock_edge
+}
 
 set lines {}
-foreach {group patterns} $groups {
-  set output [expr {[string match *_out $group]}]
-  set worst_max -1e30
-  set worst_min [expr {$output ? 1e30 : -1e30}]
-  foreach port [get_ports $patterns] {
-    set name [get_full_name $port]
-    set clocks [expr {[string match ring_* $name] || $name eq "scan_in\[7\]" || $name eq "scan_out\[7\]" ? "ring_clk" : "clk"}]
-    if {$name eq "scan_en"} {
-      set clocks {clk ring_clk}
-    }
-    set add {}
-    foreach clock $clocks {
-      if {$output} {
-        set_output_delay 0.0 -clock $clock {*}$add $port
-      } else {
-        set_input_delay 0.0 -clock $clock {*}$add $port
-      }
-      set add -add_delay
-    }
+foreach {setting data_edge clock_edge} $settings {
+  set_input_transition $data_edge $data_ports
+  set_input_transition $clock_edge $clock_ports
+  dict for {name clocks} $port_clocks {
+    set port [get_ports $name]
     set period [dict get $periods [lindex $clocks 0]]
     set setup_slack [get_property $port slack_max]
     set hold_slack [get_property $port slack_min]
-    if {$setup_slack >= 1e29 || $hold_slack >= 1e29} {
+    # The resets have no hold arc in the views, since their synchronizers rule hold out.
+    set reset [expr {$name in {rst_n ring_rst_n}}]
+    if {$setup_slack >= 1e29 || (!$reset && $hold_slack >= 1e29)} {
       error "$name has no constrained path"
     }
-    set worst_max [expr {max($worst_max, $period - $setup_slack)}]
-    set worst_min [expr {$output ? min($worst_min, $hold_slack) : max($worst_min, -$hold_slack)}]
-  }
-  if {$output} {
-    lappend lines [format "%s clock_to_output_max %.4f" $group $worst_max]
-    lappend lines [format "%s clock_to_output_min %.4f" $group $worst_min]
-  } else {
-    lappend lines [format "%s setup %.4f" $group $worst_max]
-    lappend lines [format "%s hold %.4f" $group $worst_min]
+    if {[get_property $port direction] eq "output"} {
+      lappend lines [format "%s %s clock_to_output_max %.5f" $setting $name [expr {$period - $setup_slack}]]
+      lappend lines [format "%s %s clock_to_output_min %.5f" $setting $name $hold_slack]
+    } else {
+      lappend lines [format "%s %s setup %.5f" $setting $name [expr {$period - $setup_slack}]]
+      if {!$reset} {
+        lappend lines [format "%s %s hold %.5f" $setting $name [expr {-$hold_slack}]]
+      }
+    }
   }
 }
 
 set channel [open $figures_file w]
 puts $channel [join $lines \n]
 close $channel
-puts [join $lines \n]
+puts "[llength $lines] figures"
