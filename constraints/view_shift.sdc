@@ -16,8 +16,8 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
 # No input gets a driving cell: write_timing_model would count its delay into every arc, and the chip's own driver
-# adds it again. The views are written at the input edges of the chip's drivers, sg13g2_buf_4 as the specification
-# plans, which the view flow measures at each corner.
+# adds it again. The views are written over a range of input edges that the view flow derives from the chip's
+# drivers, sg13g2_buf_4 as the specification plans, at each corner.
 set_load 0.010 [get_ports pix_tready]
 set_load 0.020 [get_ports {det_tdata[*] det_tvalid}]
 set_load 0.020 [get_ports {ring_out_data[*] ring_out_valid}]

@@ -142,8 +142,8 @@ proc table_rows {values columns indent} {
 # LIBERTY
 # The model's text is kept, with its load template replaced by the three below and every table rewritten over them.
 # Each clock-to-output arc is given twice, with the latest and with the earliest delays, each under a condition that
-# is always true. A timer keeps both arcs only when both have a condition, and then takes the later for setup and the
-# earlier for hold. min_delay_flag marks the earlier for timers that read it. The tables include the block's own wire
+# is always true. OpenSTA keeps both arcs only when both have a condition, and then takes the later for setup and
+# the earlier for hold. min_delay_flag marks the earlier for timers that read it. The tables include the block's own wire
 # behind each output, so the outputs carry no capacitance that a timer would add to the load.
 set templates [format {  lu_table_template(constraint_template) {
     variable_1 : related_pin_transition;
