@@ -22,7 +22,7 @@ Views
      - flow/view_abstract.tcl: OpenROAD's abstract, with the TopMetal2 straps as VDD and VSS pins
    * - Liberty
      - ``hog_detector_func_slow_1p08V_125C.lib``, ``hog_detector_func_fast_1p32V_m40C.lib``, and the same two for ``shift``
-     - flow/view_liberty.tcl: ``write_timing_model``, one corner and mode a session
+     - flow/view_range.tcl and flow/view_liberty.tcl: tables over the input transition range, one corner and mode a session
    * - netlist
      - ``hog_detector.v``, and ``hog_detector_power.v`` with supply pins
      - flow/view_abstract.tcl
@@ -33,16 +33,74 @@ Views
      - ``hog_detector_func.sdc``, ``hog_detector_shift.sdc``
      - constraints/view_func.sdc and constraints/view_shift.sdc
 
-The slow corner is 1.08 V, 125 C with maximum RC, and the fast corner 1.32 V, -40 C with minimum RC. No typical Liberty is written, since the flow defines no typical corner. Each Liberty file comes from the final netlist with the block's own extraction at that corner, scaled to sign-off's RC like the flow's, in an OpenROAD session with only that corner loaded. The inputs get no driving cell, because ``write_timing_model`` would count its delay into every arc and the chip's driver adds it again. The views are written instead at the input edges of ``sg13g2_buf_4``, the driver the specification plans, as measured on the layout at each corner. The ``shift`` views time the scan ports with ``scan_mode`` held at 1.
+The slow corner is 1.08 V, 125 C with maximum RC, and the fast corner 1.32 V, -40 C with minimum RC. No typical Liberty is written, since the flow defines no typical corner. Each Liberty file comes from the final netlist with the block's own extraction at that corner, scaled to sign-off's RC like the flow's, in an OpenROAD session with only that corner loaded. The ``shift`` views time the scan ports with ``scan_mode`` held at 1.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views hold over a stated range of input transitions, the same on every input pin, clocks included. Every input pin gives the slow end as its ``max_transition``, so the chip's timer flags a pin whose edge is slower. The chip must also keep its edges no faster than the fast end, which the Liberty files give only in their first line and as the first point of their tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Fast end (ns)
+     - Slow end, ``max_transition`` (ns)
+     - Output ``max_capacitance`` (pF)
+   * - slow
+     - 0.029
+     - 0.48
+     - 0.25
+   * - fast
+     - 0.011
+     - 0.23
+     - 0.25
+
+Both ends come from the specification's port driver, ``sg13g2_buf_4`` with an ideal input edge, timed on the layout at each corner (flow/view_range.tcl):
+
+- The fast end is the driver right at the lightest pin (``scan_in[6]``), rounded down to 1 ps.
+- The slow end is the driver through a chip wire of 500 um on Metal3 at the heaviest pin (``ring_in_data[0]``, 0.16 pF with its wire inside the block), rounded up to 10 ps. Metal3 has the higher resistance and capacitance of the two pin layers. Its figures are the platform's ``set_layer_rc`` values, 1.543 ohm and 0.183 fF per um, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the block's own extraction is (772 ohm and 102 or 80 fF for the wire). The wire's capacitance loads the driver, and its resistance slows the edge further as a single pole at the Elmore delay. A driver input edge as slow as the result moves the slow end by under 2 ps.
+
+The tables are built as follows (flow/view_liberty.tcl):
+
+- Setup and hold arcs are tables over six transitions at the clock pin by six at the data pin, evenly spaced over the range. ``write_timing_model`` runs at each of the 36 pairs, and each arc's figure goes into its place in the table. The clock tree latency arcs follow the clock pin's transition the same way.
+- Clock-to-output arcs are measured on the layout at the same six clock transitions and at eight loads up to 0.25 pF, among them the specification's port loads of 10 and 20 fF. The load sits beyond the pin, so the block's own output wire is part of each figure and the outputs carry no capacitance. ``write_timing_model`` puts the load at the output's driver instead, which read the ``scan_out`` delays up to 0.3 ns short at 94 fF. Each output pin states 0.25 pF as its ``max_capacitance``, within the limit of 0.3 pF of the ``sg13g2_buf_1`` cells that drive ``scan_out``.
+- Each clock-to-output arc is given twice, with the latest delays and with the earliest, each under a condition that is always true (``clk | !clk``, and ``!clk | clk`` for the earliest). OpenSTA keeps two parallel arcs only when both have a condition, and then takes the later for setup and the earlier for hold. The earliest arc also carries ``min_delay_flag``.
+- Every figure is then moved 5 ps to its pessimistic side: setup, hold and the latest clock-to-output up, the earliest clock-to-output down. This covers the interpolation between the points of the tables.
+
+``check_views`` holds every port's setup, hold and earliest and latest clock-to-output in the views against the block's own timing on the layout, with sign-off's parasitics and at the specification's port loads. It does so at both ends of the range on the data pins and on the clock pins, and at the middle of the range, which lies between two points of the tables. No figure may be optimistic, and none may be more than 10 ps pessimistic. On the layout of release 1.0 (commit 2c788d0), with the views of commit 0b3788c, the 4,700 figures lie within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output (ps)
+     - Release 1.0 views, most optimistic (ps)
+   * - ``func`` and ``shift``, slow
+     - +2.6 to +6.2
+     - +3.6 to +7.4
+     - +3.8 to +6.2
+     - setup -290 (``scan_in[6]``), hold -168 (``ring_in_data[0]``), clock-to-output -93 (``ring_out_data[2]``)
+   * - ``func`` and ``shift``, fast
+     - +4.1 to +5.5
+     - +4.4 to +6.1
+     - +4.5 to +5.5
+     - setup -99 (``pix_tdata[7]``), hold -53 (``ring_in_data[4]``), clock-to-output -36 (``ring_out_data[2]``)
+
+The views of release 1.0 were written at the single edge of the driver with no chip wire, so they miss wherever the chip's edge differs from it. Their worst setup miss has a slow data edge and a fast clock edge, and their worst hold miss the reverse.
+
+The check compares clock-to-output at the specification's loads alone. A probe by a script that is not committed, at six loads between the points of the load axis (5 to 225 fF), at both ends and the middle of the clock transition range in ``func`` at both corners, found the views 1.2 to 8.5 ps pessimistic on all 83 outputs.
 
 Note the limits of the models:
 
 - The arcs are nominal. ``write_timing_model`` leaves the derates out, so the chip must apply its own 5% on-chip variation to them.
-- Setup and hold arcs do not depend on the input slew, and clock-to-output tables only on the load. With the driver timed on both sides, a probe found the views up to 22 ps optimistic on setup through the clock pins and up to 27 ps optimistic on the ``ring_in`` hold time.
+- Outside the stated range of input transitions and loads the tables are extrapolated, and the views are not valid.
 - The resets have setup arcs only, and ``scan_en`` has no arc in the ``func`` views, since case analysis holds it.
 - The LEF carries no antenna data. Its obstructions cover the whole block on Metal1 to TopMetal1, over the pins too.
 
-The check ``check_views`` holds the views to each other and to the layout. The LEF, Liberty files and both netlists have the same ports, directions and buses, the LEF's pins lie on the specified edges, and each port group's setup, hold and clock-to-output figures in the Liberty files lie within 2% or 10 ps of the block's own timing with the sign-off SPEF.
+The check ``check_views`` also holds the views to each other and to the layout. The LEF, Liberty files and both netlists have the same ports, directions and buses, and the LEF's pins lie on the specified edges.
 
 Outline and pins
 ----------------

@@ -140,7 +140,7 @@ Sign-off judges the bench, the netlists and the layout. We add six checks of our
      - The worst setup path through the table broadcast and through the shift network at the slow corner, with its cell and wire delay, from the final database.
      - a database with the shift network's registers renamed
    * - ``check_views``
-     - The hand-off views in ``build/views``: the LEF, the four Liberty files and both netlists have the same ports, directions, buses and supply pins, and every LEF pin lies on the edge and layer of the floorplan (pixels west, detections east, the ring with its clock and reset north, ``clk``, ``rst_n`` and scan south). Per port group, mode and corner, the Liberty's setup, hold and clock-to-output times lie within 2% or 10 ps of the final layout's own, timed flat with sign-off's parasitics at the edges of the port driver.
-     - a fast Liberty written with the slow parasitics (16 misses, up to 276 ps), and a LEF with ``pix_tvalid`` moved to the east edge
+     - The hand-off views in ``build/views``: the LEF, the four Liberty files and both netlists have the same ports, directions, buses and supply pins, and every LEF pin lies on the edge and layer of the floorplan (pixels west, detections east, the ring with its clock and reset north, ``clk``, ``rst_n`` and scan south). Every Liberty input pin states the slow end of its corner's input transition range as ``max_transition``. Per port, mode and corner, the Liberty's setup, hold and earliest and latest clock-to-output times are never optimistic against the final layout's own, timed flat with sign-off's parasitics, and at most 10 ps pessimistic, at both ends of the range on the data and the clock pins and at its middle.
+     - the Liberty views of release 1.0 (72 misses: no ``max_transition``, and up to 290 ps optimistic on setup and 168 ps on hold), and a LEF with ``pix_tvalid`` moved to the east edge
 
-In ``check_views`` both sides leave out the port driver's own delay. A view lumps each input net into one pin capacitance, which a driver sees in full, while on the layout the wire shields part of it. With the driver timed on both sides, in a probe on the layout of run 05 (commit 9c972f3), the views read the clock pins up to 22 ps late, so their setup times were up to 22 ps short and their clock-to-output times as much too long, and the ``ring_in`` hold time up to 27 ps short.
+In ``check_views`` both sides take the same edge at each pin and leave out the port driver's own delay, which is the chip's. The integration notes give the range, how the views are built over it and the figures.

@@ -51,7 +51,7 @@ Open:
 - the kit's DRC deck has no rule for fill width or fill-to-fill spacing; the fill meets them by construction, and they were measured once on run 07's GDS by a script that is not committed
 - sign-off's parasitics do not include the fill, which lives only in the GDS, so the margins above leave out its coupling
 - in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
-- the Liberty views are nominal, with no on-chip variation, and their setup and hold arcs do not follow the input slew (a probe found them up to 27 ps optimistic on `ring_in` hold); no typical-corner Liberty is written, and the LEF has no antenna data (doc/integration.rst)
+- the Liberty views are nominal, with no on-chip variation, and valid only within their stated input transitions (0.029 to 0.48 ns slow, 0.011 to 0.23 ns fast) and output loads (up to 0.25 pF), over which `check_views` holds them 2.6 to 7.4 ps pessimistic; no typical-corner Liberty is written, and the LEF has no antenna data (doc/integration.rst)
 - `clk` skew is 0.350 ns at the slow corner, exactly at the aim of 0.35 ns; the balancing step of about half a buffer and the tree estimate's error against extraction limit it
 - eight mutants survive (3 of 30, 5 of 20 in control logic), each with its reason in doc/verification.rst
 - the SRAMs' self-test ports are tied off in the block, so the seven macros can be tested only through function (doc/integration.rst)
