@@ -104,23 +104,29 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(call stamp,eco,$(STAMPS)/droute $(STAMPS)/extract_routed $(BUILD)/routed.odb $(BUILD)/routed_slow.spef flow/eco.tcl $(KIT_SETTINGS) $(SDC),OPENROAD ROUTE_THREADS)
 	$(call run_stage,eco,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco.tcl)
 
-# The final database, DEF and netlist are written before extraction, which would drop the router's patches.
+# The unfilled database, DEF and netlist are written before extraction, which would drop the router's patches.
+# The final database is the unfilled one with the metal fill, and sign-off reads it.
 final: $(BUILD)/final.odb $(BUILD)/reports/final_shift_summary.txt
-$(BUILD)/final.odb: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
+$(BUILD)/final_unfilled.odb: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
-$(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/final $(BUILD)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
+$(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/fill_database $(BUILD)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
 
 PYTHON ?= python3
 gds: $(BUILD)/final.gds
-$(BUILD)/final_unfilled.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final.odb flow/gds.py,PYTHON)
-	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds)
+$(BUILD)/final_unfilled.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final_unfilled.odb flow/gds.py,PYTHON)
+	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final_unfilled.def $@)
 
 # METAL FILL
-# Activ, GatPoly and metal fill go into the streamed top cell, and sign-off reads the filled GDS.
+# The fill is drawn against the unfilled GDS, where the cells' own shapes are. Metal fill then goes into the final
+# database as fill shapes, and the final GDS is streamed from it with the Activ and GatPoly fill added.
 FILL_THREADS ?= 4
-$(BUILD)/final.gds: $(call stamp,fill,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/fill.py,PYTHON FILL_THREADS)
-	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $@)
+$(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds &: $(call stamp,fill,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/fill.py,PYTHON FILL_THREADS)
+	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds)
+$(BUILD)/final.odb: $(call stamp,fill_database,$(STAMPS)/final $(STAMPS)/fill $(BUILD)/final_unfilled.odb $(BUILD)/metal_fill.txt flow/metal_fill.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,fill_database,$(OPENROAD) flow/metal_fill.tcl)
+$(BUILD)/final.gds: $(call stamp,filled_gds,$(STAMPS)/fill_database $(STAMPS)/fill $(BUILD)/final.odb $(BUILD)/front_fill.gds flow/gds.py,PYTHON)
+	$(call run_stage,filled_gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $@ $(BUILD)/front_fill.gds)
 
 # Layout pictures of the placed and the routed design, the latter without fill
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
@@ -142,7 +148,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/re
 	exit $$status
 
 clean_flow:
-	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/reports $(BUILD)/logs $(STAMPS)
+	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/metal_fill.txt $(BUILD)/reports $(BUILD)/logs $(STAMPS)
 
 # VERIFICATION AND CI
 # Each signoff run gets its own output folder, since a run empties it first.
@@ -239,14 +245,14 @@ export SIGNOFF_OUT
 
 views: $(VIEWS)/hog_detector.gds $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v $(VIEW_LIBERTY) $(VIEW_SDC)
 
-$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/fill $(BUILD)/final.gds)
+$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/filled_gds $(BUILD)/final.gds)
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
-$(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+$(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/fill_database $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
 
-$(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
+$(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/fill_database $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
 
 $(BUILD)/view_work/edges_slow.tcl: $(call stamp,view_edges_slow,$(STAMPS)/view_extract $(BUILD)/view_work/final_slow.spef flow/view_edges.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)

@@ -59,6 +59,7 @@ LAYERS += [
      "shapes": [(10.0, 10.0, 13.0, 13.0)]},
 ]
 
+FRONT_LAYERS = ("Activ", "GatPoly")
 DIE_OUTLINE = (189, 4)
 
 layout = None
@@ -96,6 +97,10 @@ def read(gds_file, top_name):
 
 def um(value):
     return round(value / layout.dbu)
+
+
+def nanometres(value):
+    return round(value * layout.dbu * 1000)
 
 
 def drawn(pair, box):
@@ -163,7 +168,7 @@ def work(task):
     return fill_tile(spec, tile, free)
 
 
-def run(gds_file, out_file, top_name):
+def run(gds_file, metal_file, front_file, top_name):
     start = time.time()
     read(gds_file, top_name)
     print(f"read {gds_file} in {time.time() - start:.0f} s: die {die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um,"
@@ -190,16 +195,33 @@ def run(gds_file, out_file, top_name):
                 f"  {time.time() - layer_start:5.0f} s")
         print(line, flush=True)
 
+    # OUTPUTS
+    # Metal fill goes into the database as fill shapes, so the list names each box by its LEF layer in nanometres.
+    # Activ and GatPoly are not routing layers of the technology LEF and stay in a GDS of their own.
+    with open(metal_file, "w") as metal:
+        for spec in LAYERS:
+            if spec["name"] in FRONT_LAYERS:
+                continue
+            for shape in top.shapes(layout.find_layer(spec["layer"], FILL_DATATYPE)).each():
+                box = shape.box
+                metal.write(f"{spec['name']} {nanometres(box.left)} {nanometres(box.bottom)} {nanometres(box.right)} {nanometres(box.top)}\n")
+    front = db.Layout()
+    front.dbu = layout.dbu
+    front_top = front.create_cell(top_name)
+    for spec in LAYERS:
+        if spec["name"] in FRONT_LAYERS:
+            index = layout.find_layer(spec["layer"], FILL_DATATYPE)
+            front_top.shapes(front.layer(spec["layer"], FILL_DATATYPE)).insert(top.shapes(index))
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.gds2_write_timestamps = False
-    layout.write(out_file, options)
-    print(f"wrote {out_file} in {time.time() - start:.0f} s")
+    front.write(front_file, options)
+    print(f"wrote {metal_file} and {front_file} in {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: fill.py GDS FILLED_GDS")
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: fill.py GDS METAL_FILL_LIST FRONT_FILL_GDS")
     with open("design.json") as design:
         top_name = json.load(design)["top"]
-    run(sys.argv[1], sys.argv[2], top_name)
+    run(sys.argv[1], sys.argv[2], sys.argv[3], top_name)

@@ -14,9 +14,9 @@ check_macros
 check_antennas -report_file $build/reports/final_antennas.txt
 
 # FINAL VIEWS
-# Database, DEF and netlist are written before extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
+# The unfilled database, DEF and netlist are written before extraction, which drops the router's patches.
+write_db $build/final_unfilled.odb
+write_def $build/final_unfilled.def
 write_verilog $build/final.v
 report_design_area
 

@@ -29,7 +29,7 @@ def def_options():
     return options
 
 
-def stream(def_file, gds_file, top):
+def stream(def_file, gds_file, top, extra_files):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     options = def_options()
 
@@ -40,9 +40,18 @@ def stream(def_file, gds_file, top):
         raise SystemExit(f"{def_file} has no cell {top}")
     top_index = layout.cell(top).cell_index()
 
-    # Cells from the LEF abstracts are emptied and filled from the kit's layouts. Vias and DEF fill stay.
+    # The DEF reader puts FILLS into a cell of their own. Its shapes are moved into the top cell, the only cell where
+    # sign-off allows shapes that the cells and wires do not account for.
+    fill_cell = layout.cell(f"{top}_DEF_FILL")
+    if fill_cell is not None:
+        for instance in list(layout.cell(top).each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill_cell.cell_index())
+
+    # Cells from the LEF abstracts are emptied and filled from the kit's layouts. Vias stay.
     for cell in layout.each_cell():
-        if cell.cell_index() != top_index and not cell.name.startswith("VIA_") and not cell.name.endswith("_DEF_FILL"):
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
     cell_layouts = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + [
         os.path.join(kit, "sg13g2_sram", "gds", f"{name}.gds") for name in MACROS
@@ -50,6 +59,18 @@ def stream(def_file, gds_file, top):
     for path in cell_layouts:
         print(f"reading {path}")
         layout.read(path)
+
+    # Shapes of the extra files' top cells join the streamed top cell.
+    for path in extra_files:
+        extra = db.Layout()
+        extra.read(path)
+        extra_top = extra.top_cell()
+        if extra.cells() != 1 or extra_top.name != top or extra.dbu != layout.dbu:
+            raise SystemExit(f"{path} is not a single cell {top} at {layout.dbu} um")
+        for index in extra.layer_indexes():
+            info = extra.get_info(index)
+            layout.cell(top).shapes(layout.layer(info.layer, info.datatype)).insert(extra_top.shapes(index))
+        print(f"added the shapes of {path}")
 
     # TOP CELL ALONE
     result = db.Layout()
@@ -75,6 +96,6 @@ def stream(def_file, gds_file, top):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: gds.py DEF GDS")
-    stream(sys.argv[1], sys.argv[2], "hog_detector")
+    if len(sys.argv) < 3:
+        raise SystemExit("usage: gds.py DEF GDS [EXTRA_GDS ...]")
+    stream(sys.argv[1], sys.argv[2], "hog_detector", sys.argv[3:])
