@@ -107,7 +107,7 @@ $(BUILD)/eco.odb: $(call stamp,eco,$(STAMPS)/droute $(STAMPS)/extract_routed $(B
 # The unfilled database, DEF and netlist are written before extraction, which would drop the router's patches.
 # The final database is the unfilled one with the metal fill, and sign-off reads it.
 final: $(BUILD)/final.odb $(BUILD)/reports/final_shift_summary.txt
-$(BUILD)/final_unfilled.odb: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
+$(BUILD)/final_unfilled.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef &: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 $(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/fill_database $(BUILD)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
@@ -120,13 +120,36 @@ $(BUILD)/final_unfilled.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final_unf
 # METAL FILL
 # The fill is drawn against the unfilled GDS, where the cells' own shapes are. Metal fill then goes into the final
 # database as fill shapes, and the final GDS is streamed from it with the Activ and GatPoly fill added.
+# Metal fill keeps away from the nets of the paths that have least setup slack before fill.
 FILL_THREADS ?= 4
-$(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds &: $(call stamp,fill,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/fill.py,PYTHON FILL_THREADS)
-	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds)
+$(BUILD)/fill_keepout.txt: $(call stamp,fill_keepout,$(STAMPS)/final $(BUILD)/final_unfilled.odb $(BUILD)/final_slow.spef flow/fill_keepout.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,fill_keepout,$(OPENROAD) flow/fill_keepout.tcl)
+$(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds &: $(call stamp,fill,$(STAMPS)/gds $(STAMPS)/fill_keepout $(BUILD)/final_unfilled.gds $(BUILD)/fill_keepout.txt flow/fill.py,PYTHON FILL_THREADS)
+	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $(BUILD)/fill_keepout.txt $(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds)
 $(BUILD)/final.odb: $(call stamp,fill_database,$(STAMPS)/final $(STAMPS)/fill $(BUILD)/final_unfilled.odb $(BUILD)/metal_fill.txt flow/metal_fill.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,fill_database,$(OPENROAD) flow/metal_fill.tcl)
 $(BUILD)/final.gds: $(call stamp,filled_gds,$(STAMPS)/fill_database $(STAMPS)/fill $(BUILD)/final.odb $(BUILD)/front_fill.gds flow/gds.py,PYTHON)
 	$(call run_stage,filled_gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $@ $(BUILD)/front_fill.gds)
+
+# FILL COUPLING
+# Sign-off's extraction leaves fill shapes out, which fill_extraction shows on one window. fill_timing bounds the
+# fill's effect: the worst paths with the fill extracted as ground, beside those of the unfilled database extracted
+# the same way by the final stage.
+fill_extraction: $(BUILD)/final_unfilled.odb $(BUILD)/metal_fill.txt
+	$(call run_stage,fill_extraction,$(OPENROAD) flow/fill_extraction.tcl)
+	@cat $(BUILD)/reports/fill_extraction.txt
+
+$(BUILD)/fill_grounded_slow.spef $(BUILD)/fill_grounded_fast.spef &: $(BUILD)/final.odb flow/fill_grounded.tcl $(KIT_SETTINGS)
+	$(call run_stage,fill_grounded,$(OPENROAD) flow/fill_grounded.tcl)
+
+FILL_TIMING := $(foreach name,unfilled grounded,$(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/fill_$(name)_$(mode)_$(corner).txt)))
+fill_timing: $(FILL_TIMING)
+$(BUILD)/reports/fill_unfilled_%.txt: $(BUILD)/final_unfilled.odb $(BUILD)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
+	$(call run_stage,fill_unfilled_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PARASITICS=$(BUILD)/final_$(word 2,$(subst _, ,$*)).spef PARASITICS_NAME=fill_unfilled $(OPENROAD) flow/worst_paths.tcl)
+$(BUILD)/reports/fill_grounded_%.txt: $(BUILD)/fill_grounded_slow.spef $(BUILD)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
+	$(call run_stage,fill_grounded_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PARASITICS=$(BUILD)/fill_grounded_$(word 2,$(subst _, ,$*)).spef PARASITICS_NAME=fill_grounded $(OPENROAD) flow/worst_paths.tcl)
+
+.PHONY: fill_extraction fill_timing
 
 # Layout pictures of the placed and the routed design, the latter without fill
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
@@ -148,7 +171,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/re
 	exit $$status
 
 clean_flow:
-	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/metal_fill.txt $(BUILD)/reports $(BUILD)/logs $(STAMPS)
+	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/metal_fill.txt $(BUILD)/fill_keepout.txt $(BUILD)/reports $(BUILD)/logs $(STAMPS)
 
 # VERIFICATION AND CI
 # Each signoff run gets its own output folder, since a run empties it first.

@@ -59,6 +59,13 @@ LAYERS += [
      "shapes": [(10.0, 10.0, 13.0, 13.0)]},
 ]
 
+# CRITICAL NETS
+# Metal fill keeps this far from the wires of the nets listed by fill_keepout.tcl, on their own layer and on the metal
+# layers above and below, since the extraction that sign-off runs does not see the coupling to fill.
+KEEPOUT_SAME_UM = 1.5
+KEEPOUT_ADJACENT_UM = 1.0
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
 FRONT_LAYERS = ("Activ", "GatPoly")
 DIE_OUTLINE = (189, 4)
 
@@ -93,6 +100,25 @@ def read(gds_file, top_name):
     for cell in layout.each_cell():
         if any(index is not None and not cell.bbox(index).empty() for index in device_layers):
             device_cells.add(cell.cell_index())
+
+
+def add_keepout(keepout_file):
+    gds_layers = {spec["name"]: spec["layer"] for spec in LAYERS}
+    count = 0
+    with open(keepout_file) as keepout:
+        for number, line in enumerate(keepout, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in METALS:
+                raise SystemExit(f"{keepout_file} line {number} is not a wire box: {line.strip()}")
+            level = METALS.index(fields[0])
+            box = db.Box(*[round(int(value) / 1000 / layout.dbu) for value in fields[1:]])
+            for other in range(max(level - 1, 0), min(level + 2, len(METALS))):
+                space = um(KEEPOUT_SAME_UM if other == level else KEEPOUT_ADJACENT_UM)
+                top.shapes(layout.layer(gds_layers[METALS[other]], NOFILL_DATATYPE)).insert(box.enlarged(space, space))
+            count += 1
+    if count == 0:
+        raise SystemExit(f"{keepout_file} lists no wire")
+    print(f"keeping metal fill away from {count} wire boxes of {keepout_file}")
 
 
 def um(value):
@@ -168,9 +194,10 @@ def work(task):
     return fill_tile(spec, tile, free)
 
 
-def run(gds_file, metal_file, front_file, top_name):
+def run(gds_file, keepout_file, metal_file, front_file, top_name):
     start = time.time()
     read(gds_file, top_name)
+    add_keepout(keepout_file)
     print(f"read {gds_file} in {time.time() - start:.0f} s: die {die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um,"
           f" {macro_boxes.count()} macros, {len(device_cells)} cells with device layers")
 
@@ -220,8 +247,8 @@ def run(gds_file, metal_file, front_file, top_name):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: fill.py GDS METAL_FILL_LIST FRONT_FILL_GDS")
+    if len(sys.argv) != 5:
+        raise SystemExit("usage: fill.py GDS KEEPOUT_LIST METAL_FILL_LIST FRONT_FILL_GDS")
     with open("design.json") as design:
         top_name = json.load(design)["top"]
-    run(sys.argv[1], sys.argv[2], sys.argv[3], top_name)
+    run(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], top_name)

@@ -7,12 +7,19 @@ set corner $::env(CORNER)
 set odb $build/final.odb
 regexp {stdcell_(\S+)\.lib$} [file tail $cell_lib($corner)] -> corner_name
 set spef $::env(SIGNOFF_OUT)/parasitics/$corner_name.spef
+set name worst_paths
+
+# Another extraction of the same database can be timed under its own name.
+if {[info exists ::env(PARASITICS)]} {
+  set spef $::env(PARASITICS)
+  set name $::env(PARASITICS_NAME)
+}
 foreach file [list $odb $spef] {
   if {![file readable $file]} {
     error "missing $file"
   }
 }
-set work $build/worst_paths
+set work $build/$name
 file mkdir $work
 
 read_db $odb
@@ -132,7 +139,7 @@ foreach {label direction patterns} {
   lappend lines [format "%-28s %9s %9s" $label {*}$slacks]
 }
 
-set report $build/reports/worst_paths_${mode}_$corner.txt
+set report $build/reports/${name}_${mode}_$corner.txt
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
