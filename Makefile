@@ -104,23 +104,52 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(call stamp,eco,$(STAMPS)/droute $(STAMPS)/extract_routed $(BUILD)/routed.odb $(BUILD)/routed_slow.spef flow/eco.tcl $(KIT_SETTINGS) $(SDC),OPENROAD ROUTE_THREADS)
 	$(call run_stage,eco,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco.tcl)
 
-# The final database, DEF and netlist are written before extraction, which would drop the router's patches.
+# The unfilled database, DEF and netlist are written before extraction, which would drop the router's patches.
+# The final database is the unfilled one with the metal fill, and sign-off reads it.
 final: $(BUILD)/final.odb $(BUILD)/reports/final_shift_summary.txt
-$(BUILD)/final.odb: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
+$(BUILD)/final_unfilled.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef &: $(call stamp,final,$(STAMPS)/eco $(BUILD)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
-$(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/final $(BUILD)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
+$(BUILD)/reports/final_shift_summary.txt: $(call stamp,final_shift,$(STAMPS)/fill_database $(BUILD)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
 	$(call run_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
 
 PYTHON ?= python3
 gds: $(BUILD)/final.gds
-$(BUILD)/final_unfilled.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final.odb flow/gds.py,PYTHON)
-	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final_unfilled.gds)
+$(BUILD)/final_unfilled.gds: $(call stamp,gds,$(STAMPS)/final $(BUILD)/final_unfilled.odb flow/gds.py,PYTHON)
+	$(call run_stage,gds,$(PYTHON) flow/gds.py $(BUILD)/final_unfilled.def $@)
 
 # METAL FILL
-# Activ, GatPoly and metal fill go into the streamed top cell, and sign-off reads the filled GDS.
+# The fill is drawn against the unfilled GDS, where the cells' own shapes are. Metal fill then goes into the final
+# database as fill shapes, and the final GDS is streamed from it with the Activ and GatPoly fill added.
+# Metal fill keeps away from the nets of the paths that have least setup slack before fill.
 FILL_THREADS ?= 4
-$(BUILD)/final.gds: $(call stamp,fill,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/fill.py,PYTHON FILL_THREADS)
-	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $@)
+$(BUILD)/fill_keepout.txt: $(call stamp,fill_keepout,$(STAMPS)/final $(BUILD)/final_unfilled.odb $(BUILD)/final_slow.spef flow/fill_keepout.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,fill_keepout,$(OPENROAD) flow/fill_keepout.tcl)
+$(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds &: $(call stamp,fill,$(STAMPS)/gds $(STAMPS)/fill_keepout $(BUILD)/final_unfilled.gds $(BUILD)/fill_keepout.txt flow/fill.py,PYTHON FILL_THREADS)
+	$(call run_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(BUILD)/final_unfilled.gds $(BUILD)/fill_keepout.txt $(BUILD)/metal_fill.txt $(BUILD)/front_fill.gds)
+$(BUILD)/final.odb: $(call stamp,fill_database,$(STAMPS)/final $(STAMPS)/fill $(BUILD)/final_unfilled.odb $(BUILD)/metal_fill.txt flow/metal_fill.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,fill_database,$(OPENROAD) flow/metal_fill.tcl)
+$(BUILD)/final.gds: $(call stamp,filled_gds,$(STAMPS)/fill_database $(STAMPS)/fill $(BUILD)/final.odb $(BUILD)/front_fill.gds flow/gds.py,PYTHON)
+	$(call run_stage,filled_gds,$(PYTHON) flow/gds.py $(BUILD)/final.def $@ $(BUILD)/front_fill.gds)
+
+# FILL COUPLING
+# Sign-off's extraction leaves fill shapes out, which fill_extraction shows on one window. fill_timing bounds the
+# fill's effect: the worst paths with the fill extracted as ground, beside those of the unfilled database extracted
+# the same way by the final stage.
+fill_extraction: $(BUILD)/final_unfilled.odb $(BUILD)/metal_fill.txt
+	$(call run_stage,fill_extraction,$(OPENROAD) flow/fill_extraction.tcl)
+	@cat $(BUILD)/reports/fill_extraction.txt
+
+$(BUILD)/fill_grounded_slow.spef $(BUILD)/fill_grounded_fast.spef &: $(BUILD)/final.odb flow/fill_grounded.tcl $(KIT_SETTINGS)
+	$(call run_stage,fill_grounded,$(OPENROAD) flow/fill_grounded.tcl)
+
+FILL_TIMING := $(foreach name,unfilled grounded,$(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/fill_$(name)_$(mode)_$(corner).txt)))
+fill_timing: $(FILL_TIMING)
+$(BUILD)/reports/fill_unfilled_%.txt: $(BUILD)/final_unfilled.odb $(BUILD)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
+	$(call run_stage,fill_unfilled_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PARASITICS=$(BUILD)/final_$(word 2,$(subst _, ,$*)).spef PARASITICS_NAME=fill_unfilled $(OPENROAD) flow/worst_paths.tcl)
+$(BUILD)/reports/fill_grounded_%.txt: $(BUILD)/fill_grounded_slow.spef $(BUILD)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
+	$(call run_stage,fill_grounded_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PARASITICS=$(BUILD)/fill_grounded_$(word 2,$(subst _, ,$*)).spef PARASITICS_NAME=fill_grounded $(OPENROAD) flow/worst_paths.tcl)
+
+.PHONY: fill_extraction fill_timing
 
 # Layout pictures of the placed and the routed design, the latter without fill
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
@@ -143,7 +172,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/re
 	exit $$status
 
 clean_flow:
-	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/reports $(BUILD)/logs $(STAMPS)
+	rm -rf $(BUILD)/synth.v $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/metal_fill.txt $(BUILD)/fill_keepout.txt $(BUILD)/reports $(BUILD)/logs $(STAMPS)
 
 # VERIFICATION AND CI
 # Each signoff run gets its own output folder, since a run empties it first.
@@ -248,19 +277,19 @@ PATH_REPORT := $(VIEWS)/hog_detector_path_report.rst
 
 views: $(VIEWS)/hog_detector.gds $(VIEWS)/hog_detector.lef $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v $(VIEW_LIBERTY) $(VIEW_SDC)
 
-$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/fill $(BUILD)/final.gds)
+$(VIEWS)/hog_detector.gds: $(call stamp,view_gds,$(STAMPS)/filled_gds $(BUILD)/final.gds)
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $@
 
 # The abstract step writes the LEF with its pin cuts, and the antenna step adds each pin's antenna figures to it.
 VIEW_ABSTRACT_LEF := $(BUILD)/view_work/hog_detector_access.lef
-$(VIEW_ABSTRACT_LEF) $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/final $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+$(VIEW_ABSTRACT_LEF) $(VIEWS)/hog_detector.v $(VIEWS)/hog_detector_power.v &: $(call stamp,view_abstract,$(STAMPS)/fill_database $(BUILD)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
 
 $(VIEWS)/hog_detector.lef: $(call stamp,view_antenna,$(STAMPS)/view_abstract $(VIEW_ABSTRACT_LEF) $(BUILD)/final.odb flow/view_antenna.tcl flow/antenna_areas.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_antenna,ABSTRACT_LEF=$(VIEW_ABSTRACT_LEF) $(OPENROAD) flow/view_antenna.tcl)
 
-$(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/final $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
+$(BUILD)/view_work/final_slow.spef $(BUILD)/view_work/final_fast.spef &: $(call stamp,view_extract,$(STAMPS)/fill_database $(BUILD)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
 
 # Each corner's input transition range: the port driver alone at the lightest pin, and through the chip wire at the

@@ -59,6 +59,14 @@ LAYERS += [
      "shapes": [(10.0, 10.0, 13.0, 13.0)]},
 ]
 
+# CRITICAL NETS
+# Metal fill keeps this far from the wires of the nets listed by fill_keepout.tcl, on their own layer and on the metal
+# layers above and below, since the extraction that sign-off runs does not see the coupling to fill.
+KEEPOUT_SAME_UM = 1.5
+KEEPOUT_ADJACENT_UM = 1.0
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+FRONT_LAYERS = ("Activ", "GatPoly")
 DIE_OUTLINE = (189, 4)
 
 layout = None
@@ -94,8 +102,31 @@ def read(gds_file, top_name):
             device_cells.add(cell.cell_index())
 
 
+def add_keepout(keepout_file):
+    gds_layers = {spec["name"]: spec["layer"] for spec in LAYERS}
+    count = 0
+    with open(keepout_file) as keepout:
+        for number, line in enumerate(keepout, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in METALS:
+                raise SystemExit(f"{keepout_file} line {number} is not a wire box: {line.strip()}")
+            level = METALS.index(fields[0])
+            box = db.Box(*[round(int(value) / 1000 / layout.dbu) for value in fields[1:]])
+            for other in range(max(level - 1, 0), min(level + 2, len(METALS))):
+                space = um(KEEPOUT_SAME_UM if other == level else KEEPOUT_ADJACENT_UM)
+                top.shapes(layout.layer(gds_layers[METALS[other]], NOFILL_DATATYPE)).insert(box.enlarged(space, space))
+            count += 1
+    if count == 0:
+        raise SystemExit(f"{keepout_file} lists no wire")
+    print(f"keeping metal fill away from {count} wire boxes of {keepout_file}")
+
+
 def um(value):
     return round(value / layout.dbu)
+
+
+def nanometres(value):
+    return round(value * layout.dbu * 1000)
 
 
 def drawn(pair, box):
@@ -163,9 +194,10 @@ def work(task):
     return fill_tile(spec, tile, free)
 
 
-def run(gds_file, out_file, top_name):
+def run(gds_file, keepout_file, metal_file, front_file, top_name):
     start = time.time()
     read(gds_file, top_name)
+    add_keepout(keepout_file)
     print(f"read {gds_file} in {time.time() - start:.0f} s: die {die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um,"
           f" {macro_boxes.count()} macros, {len(device_cells)} cells with device layers")
 
@@ -190,16 +222,33 @@ def run(gds_file, out_file, top_name):
                 f"  {time.time() - layer_start:5.0f} s")
         print(line, flush=True)
 
+    # OUTPUTS
+    # Metal fill goes into the database as fill shapes, so the list names each box by its LEF layer in nanometres.
+    # Activ and GatPoly are not routing layers of the technology LEF and stay in a GDS of their own.
+    with open(metal_file, "w") as metal:
+        for spec in LAYERS:
+            if spec["name"] in FRONT_LAYERS:
+                continue
+            for shape in top.shapes(layout.find_layer(spec["layer"], FILL_DATATYPE)).each():
+                box = shape.box
+                metal.write(f"{spec['name']} {nanometres(box.left)} {nanometres(box.bottom)} {nanometres(box.right)} {nanometres(box.top)}\n")
+    front = db.Layout()
+    front.dbu = layout.dbu
+    front_top = front.create_cell(top_name)
+    for spec in LAYERS:
+        if spec["name"] in FRONT_LAYERS:
+            index = layout.find_layer(spec["layer"], FILL_DATATYPE)
+            front_top.shapes(front.layer(spec["layer"], FILL_DATATYPE)).insert(top.shapes(index))
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.gds2_write_timestamps = False
-    layout.write(out_file, options)
-    print(f"wrote {out_file} in {time.time() - start:.0f} s")
+    front.write(front_file, options)
+    print(f"wrote {metal_file} and {front_file} in {time.time() - start:.0f} s")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: fill.py GDS FILLED_GDS")
+    if len(sys.argv) != 5:
+        raise SystemExit("usage: fill.py GDS KEEPOUT_LIST METAL_FILL_LIST FRONT_FILL_GDS")
     with open("design.json") as design:
         top_name = json.load(design)["top"]
-    run(sys.argv[1], sys.argv[2], top_name)
+    run(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], top_name)
