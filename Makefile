@@ -149,7 +149,12 @@ $(BUILD)/reports/fill_unfilled_%.txt: $(BUILD)/final_unfilled.odb $(BUILD)/final
 $(BUILD)/reports/fill_grounded_%.txt: $(BUILD)/fill_grounded_slow.spef $(BUILD)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
 	$(call run_stage,fill_grounded_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) PARASITICS=$(BUILD)/fill_grounded_$(word 2,$(subst _, ,$*)).spef PARASITICS_NAME=fill_grounded $(OPENROAD) flow/worst_paths.tcl)
 
-.PHONY: fill_extraction fill_timing
+signoff: fill_timing
+
+check_fill_timing:
+	$(call run_check,fill_timing,60,tclsh checks/fill_timing.tcl)
+
+.PHONY: fill_extraction fill_timing check_fill_timing
 
 # Layout pictures of the placed and the routed design, the latter without fill
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/routed.png
@@ -244,7 +249,7 @@ check_paths:
 	$(call run_check,paths,3600,openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/paths.tcl)
 
 # The checks run one after another, and every one runs even after a failure.
-OWN_CHECKS := check_reset_x check_scan check_layout check_straps check_paths
+OWN_CHECKS := check_reset_x check_scan check_layout check_straps check_paths check_fill_timing
 checks:
 	@failed=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
