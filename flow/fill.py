@@ -59,6 +59,8 @@ LAYERS += [
      "shapes": [(10.0, 10.0, 13.0, 13.0)]},
 ]
 
+FRONT_LAYERS = ("Activ", "GatPoly")
+
 # CRITICAL NETS
 # Metal fill keeps this far from the wires of the nets listed by fill_keepout.tcl, on their own layer and on the metal
 # layers above and below, since the extraction that sign-off runs does not see the coupling to fill.
@@ -66,7 +68,6 @@ KEEPOUT_SAME_UM = 1.5
 KEEPOUT_ADJACENT_UM = 1.0
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
-FRONT_LAYERS = ("Activ", "GatPoly")
 DIE_OUTLINE = (189, 4)
 
 layout = None
