@@ -16,7 +16,7 @@ Views
      - Made by
    * - GDS
      - ``hog_detector.gds``
-     - the filled stream that sign-off checked (flow/gds.py, then flow/fill.py)
+     - the stream of the final database with its metal fill, and the Activ and GatPoly fill added (flow/fill.py, flow/metal_fill.tcl, flow/gds.py)
    * - LEF
      - ``hog_detector.lef``
      - flow/view_abstract.tcl: OpenROAD's abstract, with the TopMetal2 straps as VDD and VSS pins and the obstructions cut back around the signal pins, and the antenna data of each signal pin from flow/view_antenna.tcl
@@ -411,7 +411,7 @@ The static drop is measured with the straps fed along their whole length. The ch
 Fill
 ----
 
-The GDS carries its own fill in the top cell ``hog_detector``, on the kit's fill datatypes, and with it the block meets every density rule of the kit's deck by itself, globally and in every 800 x 800 um window. No layer is filled over the seven SRAMs. Activ and GatPoly fill lie only outside the cell outlines. Metal fill keeps 0.42 um from drawn metal on Metal1 to Metal5, 3 um on TopMetal1, and 5 um from the supply straps on TopMetal2.
+The metal fill of Metal1 to TopMetal2 is part of the final database, as fill shapes, and the GDS is streamed from it. The Activ and GatPoly fill is added to the top cell ``hog_detector`` of the GDS only, since those layers are not routing layers of the technology LEF. Every fill shape lies in the top cell, on the kit's fill datatypes. With it the block meets every density rule of the kit's deck by itself, globally and in every 800 x 800 um window. No layer is filled over the seven SRAMs. Activ and GatPoly fill lie only outside the cell outlines. Metal fill keeps 0.42 um from drawn metal on Metal1 to Metal5, 3 um on TopMetal1, and 5 um from the supply straps on TopMetal2. It also keeps 1.5 um, on their own layer, from the wires of 421 nets and 1.0 um on the metal layers above and below them (see below).
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +423,53 @@ The GDS carries its own fill in the top cell ``hog_detector``, on the kit's fill
      - 36.38%
      - 35 to 55%
    * - Metal1 to Metal5
-     - 40.82 to 52.27% (Metal4 highest)
+     - 40.20 to 51.31% (Metal4 highest)
      - 35 to 60%
    * - TopMetal1, TopMetal2
-     - 29.06%, 40.37%
+     - 28.70%, 40.36%
      - 25 to 70%
 
-The fill shapes keep the kit's fill rules for width, fill-to-fill spacing and spacing to drawn shapes (SG13G2 Layout Rules, sections 5.6, 5.9, 5.18, 5.23 and 5.26). The kit's main and extra DRC rules check every one of them, and in ``make signoff`` of release 1.0 (run 08) they gave 0 markers. A ``--release`` run of the block leaves the extra rules out, and with them the minimum fill widths and the fill-to-fill spacings. TopMetal2 fill is drawn as 10 um squares 3 um apart, so no fill shape runs beside a line for the 50 um of TM2.bR, and ``check_straps`` counts the fill as TopMetal2 lines.
+The fill shapes keep the kit's fill rules for width, fill-to-fill spacing and spacing to drawn shapes (SG13G2 Layout Rules, sections 5.6, 5.9, 5.18, 5.23 and 5.26). The kit's main and extra DRC rules check every one of them, and ``make signoff`` gave 0 markers. A ``--release`` run of the block leaves the extra rules out, and with them the minimum fill widths and the fill-to-fill spacings. TopMetal2 fill is drawn as 10 um squares 3 um apart, so no fill shape runs beside a line for the 50 um of TM2.bR, and ``check_straps`` counts the fill as TopMetal2 lines.
 
-The chip's fill may go up to the block outline, keeping the kit's fill-to-metal spacing from the block's edge pins. It must add no fill, slot or other shape inside the outline, over the SRAMs included. Metal4 is already near its maximum (52.27% of 60%), and the block's timing does not include the coupling of extra shapes. The block's timing was signed off without its own fill in the parasitics either, because extraction reads the database.
+Fill in the timing
+~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the final database, and its extractor leaves the fill shapes out. ``make fill_extraction`` shows it on a 100 x 100 um window of the final database: 1,903 fill boxes change no net's capacitance, while the same boxes as shapes of the ground net change 324 nets by 0.246 pF in all. Sign-off's slack, electrical, clock and power figures therefore describe the block without fill, and signoff/pending lists the parasitics check with a ``tool:`` reason.
+
+``make fill_timing`` bounds the fill's effect with an extraction of our own, in which every fill box of the final database is a shape of the ground net. Floating fill couples less than grounded fill, so the real figures lie between the two columns below. With the fill as ground, the total wire capacitance rises by 15% (410.40 to 472.75 pF at the slow corner). ``check_fill_timing`` requires a positive margin in every mode and corner with the fill as ground.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup without fill (ns)
+     - Setup, fill as ground (ns)
+     - Hold without fill (ns)
+     - Hold, fill as ground (ns)
+   * - ``func``, slow
+     - +0.342
+     - +0.253
+     - +0.046
+     - +0.143
+   * - ``func``, fast
+     - +3.110
+     - +3.076
+     - +0.031
+     - +0.037
+   * - ``shift``, slow
+     - +7.632
+     - +7.311
+     - +0.046
+     - +0.143
+   * - ``shift``, fast
+     - +9.202
+     - +9.093
+     - +0.031
+     - +0.037
+
+The figures are the flow's own timing (flow/worst_paths.tcl), which equals sign-off's on the layout without fill. Fill beside every stage of the worst setup path first took the ``func`` setup margin to -0.231 ns at the slow corner with the fill as ground. The fill therefore keeps away from the wires of the 294 nets on paths within 1.0 ns of a setup miss, and from 127 more nets that would break a slew or capacitance limit at 1.9 times their capacitance (the most that grounded fill added to one net was 1.83 times). With that keep-out no pin breaks a limit with the fill as ground, and the least slew margin is 0.083 ns (0.112 ns without fill). Clock slew at the typical corner, port skew, power and IR drop were not measured with the fill.
+
+The chip's fill may go up to the block outline, keeping the kit's fill-to-metal spacing from the block's edge pins. It must add no fill, slot or other shape inside the outline, over the SRAMs included. Metal4 is already near its maximum (51.31% of 60%), and the block's timing does not include the coupling of extra shapes.
 
 Memories
 --------

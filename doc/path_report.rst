@@ -1,7 +1,7 @@
 Setup paths through the table broadcast and the shift network
 =============================================================
 
-Written by flow/path_report.tcl in ``make signoff``, from the sign-off run that has just judged the final layout (build/final.def, SHA-256 c020a954db9f6c88...). Do not edit it by hand. It reads:
+Written by flow/path_report.tcl in ``make signoff``, from the sign-off run that has just judged the final layout (build/final.def, SHA-256 527c1c820c2afa52...). Do not edit it by hand. It reads:
 
 - the final database, build/final.odb
 - the sign-off extraction of that database at the slow corner, build/signoff/hog_detector/parasitics/slow_1p08V_125C.spef, from a run whose verdict was PASS

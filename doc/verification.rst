@@ -115,7 +115,7 @@ These are arguments backed by the side-by-side runs, not formal proofs.
 Own checks
 ----------
 
-Sign-off judges the bench, the netlists and the layout. We add seven checks of our own for what it does not measure, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
+Sign-off judges the bench, the netlists and the layout. We add nine checks of our own for what it does not measure, or for what its tools leave out, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +139,25 @@ Sign-off judges the bench, the netlists and the layout. We add seven checks of o
    * - ``check_paths``
      - The worst setup path through the table broadcast and through the shift network at the slow corner, with its cell and wire delay, from the final database.
      - a database with the shift network's registers renamed
+   * - ``check_fill_timing``
+     - Setup and hold of the final layout in both modes at the slow and fast corners, with every metal fill box extracted as a shape of the ground net (``make fill_timing``), are positive. It stands in for sign-off's extraction, which leaves the fill out.
+     - a report with a hold slack of -0.004 ns, and a report without its hold line
    * - ``check_views``
      - The hand-off views in ``build/views``: the LEF, the four Liberty files and both netlists have the same ports, directions, buses and supply pins, and every LEF pin lies on the edge and layer of the floorplan (pixels west, detections east, the ring with its clock and reset north, ``clk``, ``rst_n`` and scan south). Every Liberty input pin states the slow end of its corner's input transition range as ``max_transition``. Per port, mode and corner, the Liberty's setup, hold and earliest and latest clock-to-output times are never optimistic against the final layout's own, timed flat with sign-off's parasitics, and at most 10 ps pessimistic, at both ends of the range on the data and the clock pins and at its middle.
      - the Liberty views of release 1.0 (72 misses: no ``max_transition``, and up to 290 ps optimistic on setup and 168 ps on hold), and a LEF with ``pix_tvalid`` moved to the east edge
    * - ``check_trial_top``
      - The trial top level of ``make trial_top``, built from the LEF under test (``TRIAL_TOP_LEF``, by default ``build/views/hog_detector.lef``) as it is now: the detailed router finished with 0 violations, the trial has one net for each signal pin of the LEF, the wires of every net join its port to its block pin, and every wire keeps its layer's minimum spacing from the block's obstruction.
      - the release 1.0 LEF (122 wires abut the obstruction), a database with one net's wire removed and another's ended 1 um short of its pin, a result built from another LEF, a recorded count of 3 violations, and a stopped router
+   * - ``check_path_report``
+     - The path report that ``make signoff`` writes from the run it has just signed off (``build/views/hog_detector_path_report.rst``) equals the committed doc/path_report.rst. flow/path_report.tcl writes no report from a run whose verdict is not PASS.
+     - the release 1.0 report, which named another run and another extraction file
 
 In ``check_views`` both sides take the same edge at each pin and leave out the port driver's own delay, which is the chip's. The integration notes give the range, how the views are built over it and the figures.
 
 Kit rules
 ---------
 
-The kit's DRC deck cannot be relied on for TM2.bR. It measures the spacing of TopMetal2 to its own wide parts, which marks a wide line beside a narrower one but gives no marker for two 10 um lines 3 um or 4.9 um apart over 100 um. Every TopMetal2 strap of the block is 10 um wide, so ``check_straps`` stands in, and signoff/pending lists ``hog_detector:drc:rule/TM2.bR`` with a ``tool:`` reason. Sign-off passes a check that has such a row and notes that nothing fails under it (seen with a row under the design check). We have not seen what a ``--release`` run does with the row, since that takes a full run.
+The kit's DRC deck cannot be relied on for TM2.bR. It measures the spacing of TopMetal2 to its own wide parts, which marks a wide line beside a narrower one but gives no marker for two 10 um lines 3 um or 4.9 um apart over 100 um. Every TopMetal2 strap of the block is 10 um wide, so ``check_straps`` stands in, and signoff/pending lists ``hog_detector:drc:rule/TM2.bR`` with a ``tool:`` reason. Sign-off passes a check that has such a row and notes that nothing fails under it. A ``--release`` run does the same: on the layout of release 1.0 with this row it gave SIGNOFF PASS and printed ``nothing fails under the pending row hog_detector:drc:rule/TM2.bR``.
 
 ``make kit_probe`` runs the kit's main and extra rules, with sign-off's switches, on a small layout of 63 cases and lists the markers of each. Besides TM2.bR it covers the fill rules of the kit's layout rules document (SG13G2 Layout Rules, sections 5.6, 5.9, 5.18, 5.23 and 5.26): minimum and maximum width, fill-to-fill spacing, and spacing to drawn shapes and to TRANS, on every fill layer. Each of the 48 fill faults got its rule's marker, and the 9 fill pairs drawn exactly at the limits got none. The extra rules hold the minimum widths and the fill-to-fill spacings of every fill layer, and the main rules the maximum metal fill widths and most spacings to drawn shapes. Since sign-off sees every fill rule, we write no fill check of our own. Note that a ``--release`` run of a block over 10,000 cells leaves the extra rules out, so the fill widths and spacings are checked in ``make signoff`` (0 markers at release 1.0, run 08) and not at the release bars.
 
