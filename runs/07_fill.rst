@@ -106,3 +106,8 @@ Weaknesses
 - The layout rules give AFil.b as 0.42 um and the deck's rule values 1.0 um. The fill keeps 1.0 um.
 - Timing, extraction and static drop are taken from the database and do not see the fill. The coupling that the floating fill adds is not in the signed-off margins.
 - The GDS grows from 62 MB to 109 MB, since fill is drawn as flat boxes.
+
+Corrections from run 09:
+
+- ``check_straps`` read TopMetal2 drawing (134/0) alone at this run, so it did not count the fill as stated above. It counts the fill from run 09 on.
+- The kit's extra rules do check fill width and fill-to-fill spacing on every fill layer (``make kit_probe``), and ``make signoff`` runs them.

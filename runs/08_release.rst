@@ -223,3 +223,5 @@ Not run or not checked
 - The kit's deck does not check fill width or fill-to-fill spacing. Those rules are met by construction and were measured once on run 07's GDS by a script that is not committed.
 - The parasitics do not include the fill. The coupling it adds is not in the margins above.
 - The skew of 0.350 ns meets the aim of 0.35 ns with no room. The balancing step of about half a buffer and the estimate's error against extraction limit it.
+
+Correction from run 09: the kit's extra rules check fill width and fill-to-fill spacing on every fill layer (``make kit_probe``), so clone B's DRC with 862 rules did check them, with 0 markers. The release bars leave them out.
