@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 for a 100 MHz core clock and a 25 MHz register-ring clock. This note gives what the chip needs to place, connect, time, power and test it. Figures come from run 08, the release run of release 1.0 (commit 2c788d0), unless they name another run. The ports, registers and the table-load procedure are specified in the detector interface note, and the arithmetic and schedule in the detector specification.
+The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 for a 100 MHz core clock and a 25 MHz register-ring clock. This note gives what the chip needs to place, connect, time, power and test it. Figures come from run 09, the sign-off of release 1.1 (commit ca948ac), unless they name another run. Release 1.1 has the netlist and wiring of release 1.0 (commit 2c788d0) and differs only in its metal fill, so the figures that name run 08 or release 1.0 hold for it too. The ports, registers and the table-load procedure are specified in the detector interface note, and the arithmetic and schedule in the detector specification.
 
 Views
 -----

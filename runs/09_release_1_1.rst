@@ -79,6 +79,27 @@ Sign-off's own SPEF of the filled database equals release 1.0's apart from its d
      - +9.090 / +0.034
      - +9.093 / +0.037
 
+The worst paths (build/reports/fill_unfilled_* and fill_grounded_*, clone X):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Without fill
+     - Fill as ground, keep-out
+   * - ``func``, slow, setup
+     - ``u_window_acc.scan_lane[0]`` to ``record_data[28]``
+     - the same path
+   * - ``func``, fast, setup
+     - ``det_tready`` to the clock gate of queue entry 13
+     - the same path
+   * - ``shift``, both corners, setup
+     - ``held_table_valid`` to the table clock gate, the 10 ns crossing bound
+     - the same path
+   * - hold, both modes and corners
+     - ``table_data[61]`` (fast) or ``[23]`` (slow) to ``u_tb1.u_macro/A_DIN``
+     - ``u_normalizer.cell_buffer[119]`` to ``u_normalizer.issue_bin[2]/SCD``, a scan hop
+
 Fill beside every stage of the worst setup path (``u_window_acc.scan_lane[0]`` to ``record_data[28]``, 29 cells) added 0.600 ns of data delay, for example the ``a22oi_1`` at ``_38060_`` went from 98.3 to 111.3 fF and from 1.463 to 1.639 ns. flow/fill_keepout.tcl therefore lists the wires of the 294 nets on the 904 paths within 1.0 ns of a setup miss without fill, and fill.py keeps 1.5 um from them on their layer and 1.0 um on the layers above and below. That brought the bound back to +0.252 ns, but with the fill as ground the Q pin of ``g_lane[0].u_lane.strip_take`` then loaded 0.31 pF against its limit of 0.30 pF. The keep-out now also covers the 127 further nets that break a slew or capacitance limit at 1.9 times their capacitance, and with it no pin breaks a limit (least slew margin 0.083 ns, 0.112 without fill). Hold only gains, since fill adds delay. The margins of 1.0 ns and 1.9 times are fixed, not iterated.
 
 Global density, from sign-off's density deck:

@@ -88,7 +88,7 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0, with density
      - 952,295 um2 cells, 50.6%
    * - 09 release 1.1
-     - RELEASE_COMMIT
+     - ca948ac
      - GDS with fill in the database, SIGNOFF PASS at --release, make signoff from empty
      - +0.342 (+0.253 with fill as ground)
      - 0

@@ -4,36 +4,40 @@
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of release 1.0 (Metal1 to TopMetal1, without fill and supply straps): the table banks TB0 and TB1 and the histogram bank CH0 along the top, CH1 and LB in the west column, the accumulator banks WA0 and WA1 along the bottom, and the lanes between them.
+The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to TopMetal1, without fill and supply straps): the table banks TB0 and TB1 and the histogram bank CH0 along the top, CH1 and LB in the west column, the accumulator banks WA0 and WA1 along the bottom, and the lanes between them.
 
 ## Status
 
-Release 1.0 is commit 2c788d0, and the design is **signed off** at it. In a fresh clone with a copy of the build, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 40 minutes, identical to the one the release run judged (same DEF, GDS and netlist), gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the six own checks, in 1 h 30 min in all. The run record is runs/08_release.rst. None of the open items below is a sign-off miss.
+Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` CLEAN_RUN_TEXT The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
-| Target | Specification | Measured | Run, commit |
+Two items stand in signoff/pending with a `tool:` reason, and sign-off passes with a note that nothing fails under them. The kit's DRC deck gives no TM2.bR marker between two TopMetal2 lines that are both wider than 5 um, so `check_straps` measures the rule. Sign-off's extraction leaves the metal fill out, so `check_fill_timing` times the layout with every fill box extracted as ground, which bounds the fill's effect (`func` setup +0.253 ns and hold +0.037 ns, against +0.342 and +0.031 ns without fill).
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| scores bit-exact against the model | every test level | 12 of 12 bench runs; 24 of 24 on the synthesized and final netlists | R08 |
-| throughput | one strip every 990 cycles | 990 cycles per strip in the sustained run | R08 |
-| core clock, setup, slow corner, `func` | 100 MHz, 0.3 ns uncertainty, 5% OCV | +0.342 ns | R08 |
-| hold, fast corner, `func` | 50 ps uncertainty | +0.031 ns | R08 |
-| ring clock | 25 MHz, asynchronous, 1.0 ns setup uncertainty | ring ports +12.70 ns setup (slow), +0.106 ns hold (fast); crossings bounded to 10 ns | R08 |
-| scan shift mode | 25 MHz in both domains | setup +5.765 ns (slow), hold +0.031 ns (fast) | R08 |
-| pixel input delay | 4.0 ns, west edge | setup +1.719 ns (slow), hold +0.081 ns (fast) | R08 |
-| detection output delay | 5.0 ns, east edge | setup +3.508 ns (slow), hold +0.141 ns (fast); `det_tready` +0.579 ns | R08 |
-| ring input and output delay | 20 ns each | inputs +12.699 ns, outputs +16.958 ns (slow); hold +0.106 / +0.279 ns (fast) | R08 |
-| outline | 1.5:1, fixed at RTL freeze from 48% | die 2,647.68 x 1,765.26 um, 4,673,844 um2 (goal at most 4,673,844) | R08 |
-| pin edges | pixels west, detections east, ring north | as specified (`check_floorplan`, `check_views`) | R08 |
-| routing layers | Metal1 to Metal5 and TopMetal1; TopMetal2 for power | 0 um of signal wire on TopMetal2 | R08 |
-| static IR drop | at most 3% per rail | 0.033% VDD, 0.035% VSS | R08 |
-| cells | about 32,000 | 31,964 after synthesis (48,740 placed with tree, repair, taps and fill cells) | R08 |
-| DRC and LVS, with density | clean, no waiver | 0 markers with the density rules: 590 rules at the release bars (R08), 862 with the kit's extra rules in `make signoff`; LVS 0 faults over 212,831 instances | R08 |
-| line and branch coverage | 90% | 100% lines, 98.9% branches | R08 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 15 of 20 (75%) | R08 |
-| clock skew on `clk`, slow corner | aim 0.35 ns | 0.350 ns (run 05: 0.679 ns) | R08 |
-| workload power | reported | 41.43 mW, typical corner | R08 |
-| own checks | all pass | 6 of 6: reset X, scan shift through all 8 chains, clock layout, TM2.bR straps, path report, hand-off views | R08 |
+| scores bit-exact against the model | every test level | 12 of 12 bench runs; 24 of 24 on the synthesized and final netlists | R09 |
+| throughput | one strip every 990 cycles | 990 cycles per strip in the sustained run | R09 |
+| core clock, setup, slow corner, `func` | 100 MHz, 0.3 ns uncertainty, 5% OCV | +0.342 ns (+0.253 ns with the fill extracted as ground) | R09 |
+| hold, fast corner, `func` | 50 ps uncertainty | +0.031 ns (+0.037 ns with the fill as ground) | R09 |
+| ring clock | 25 MHz, asynchronous, 1.0 ns setup uncertainty | ring ports +12.70 ns setup (slow), +0.106 ns hold (fast); crossings bounded to 10 ns | R09 |
+| scan shift mode | 25 MHz in both domains | setup +5.765 ns (slow), hold +0.031 ns (fast) | R09 |
+| pixel input delay | 4.0 ns, west edge | setup +1.719 ns (slow), hold +0.081 ns (fast) | R09 |
+| detection output delay | 5.0 ns, east edge | setup +3.508 ns (slow), hold +0.141 ns (fast); `det_tready` +0.579 ns | R09 |
+| ring input and output delay | 20 ns each | inputs +12.699 ns, outputs +16.958 ns (slow); hold +0.106 / +0.279 ns (fast) | R09 |
+| outline | 1.5:1, fixed at RTL freeze from 48% | die 2,647.68 x 1,765.26 um, 4,673,844 um2 (goal at most 4,673,844) | R09 |
+| pin edges | pixels west, detections east, ring north | as specified (`check_floorplan`, `check_views`) | R09 |
+| routing layers | Metal1 to Metal5 and TopMetal1; TopMetal2 for power | 0 um of signal wire on TopMetal2 | R09 |
+| static IR drop | at most 3% per rail | 0.033% VDD, 0.035% VSS | R09 |
+| cells | about 32,000 | 31,964 after synthesis (48,740 placed with tree, repair, taps and fill cells) | R09 |
+| DRC and LVS, with density | clean, no waiver | 0 markers with the density rules: 862 rules with the kit's extra rules in `make signoff`, RELEASE_RULES at the release bars; LVS 0 faults over 212,831 instances | R09 |
+| metal density | kit's rules | Metal1 to Metal5 40.20 to 51.31%, TopMetal1 28.70%, TopMetal2 40.36%, Activ 36.38% | R09 |
+| line and branch coverage | 90% | 100% lines, 98.9% branches | R09 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 15 of 20 (75%) | R09 |
+| clock skew on `clk`, slow corner | aim 0.35 ns | 0.350 ns (run 05: 0.679 ns) | R09 |
+| workload power | reported | 41.43 mW, typical corner, without fill | R09 |
+| hand-off views | usable by the chip as delivered | trial top level routed from the LEF alone, 0 violations, 122 of 122 pins; Liberty 2.6 to 7.4 ps pessimistic over the stated transitions, never optimistic | R09 |
+| own checks | all pass | 9 of 9: reset X, scan shift through all 8 chains, clock layout, TM2.bR straps, broadcast and shift paths, timing with fill as ground, hand-off views, trial top level, path report | R09 |
 
-R08 is run 08, the release run of commit 2c788d0 (release 1.0, runs/08_release.rst). Slack is sign-off's, on its own extraction with 5% OCV. The worst paths behind each figure are in runs/08_release.rst and doc/path_report.rst.
+R09 is run 09, the `make signoff` of release 1.1 (commit ca948ac) in a fresh clone, with the release run on the same layout (runs/09_release_1_1.rst). Slack is sign-off's, on its own extraction with 5% OCV, which leaves the fill out. The worst paths behind each figure are in runs/08_release.rst and doc/path_report.rst, and they are unchanged in release 1.1.
 
 RTL freeze: the RTL is frozen at commit 9c972f3 and unchanged since 67ad79b. Its scan netlist has 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal), fixed since then and held by the locked outline goal. The locked `cells` figure (64,000) is a ceiling at twice the planned count, and the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells.
 
@@ -42,17 +46,21 @@ Closed:
 - reference model and test cases (model/, tests/cases/)
 - full-size RTL with every unit (rtl/) and the top-level bench (tb/), bit-exact, with mutants and coverage in CI; the start-of-level wait of `pix_tready` is stated and checked exactly
 - constraints for the `func` and `shift` modes (constraints/)
-- the flow from synthesis to GDS (flow/): scan stitching in 8 chains, balanced clock trees, global and detailed routing, a scripted ECO on the routed database, metal fill and streaming; each stage reruns only when its inputs' content changes
-- hand-off views (`make views`, views/) and the path report (doc/path_report.rst)
+- the flow from synthesis to GDS (flow/): scan stitching in 8 chains, balanced clock trees, global and detailed routing, a scripted ECO on the routed database, metal fill in the final database and streaming; each stage reruns only when its inputs' content changes
+- hand-off views (`make views`, views/): a LEF whose obstructions leave each pin reachable, shown by a trial top level, with antenna data on every signal pin; Liberty views that state their input transition range and are never optimistic over it
+- the path report (doc/path_report.rst), written by `make signoff` from the run it has just signed off
+- the fill's effect on timing, bounded with the fill extracted as ground and repaired by keeping fill away from the nets that it would slow past their margin
+- the kit's fill rules, shown to be in its DRC deck (`make kit_probe`)
 - the whole sign-off run in both modes with the density rules, and the project's own checks (checks/)
-- RTL freeze, and release 1.0
+- RTL freeze, release 1.0 and release 1.1
 
 Open:
-- the kit's DRC deck has no rule for fill width or fill-to-fill spacing; the fill meets them by construction, and they were measured once on run 07's GDS by a script that is not committed
-- sign-off's parasitics do not include the fill, which lives only in the GDS, so the margins above leave out its coupling
-- in a probe, the kit's DRC deck gave no TM2.bR marker for two 10 um TopMetal2 straps 3 um apart, so sign-off's DRC cannot be relied on for that rule; `check_straps` measures the TopMetal2 spacing itself and passes
-- the Liberty views are nominal, with no on-chip variation, and valid only within their stated input transitions (0.029 to 0.48 ns slow, 0.011 to 0.23 ns fast) and output loads (up to 0.25 pF), over which `check_views` holds them 2.6 to 7.4 ps pessimistic; no typical-corner Liberty is written (doc/integration.rst)
-- the LEF's antenna data gives no cumulative ratio (`ANTENNAMAXAREACAR`) of the block's own metal below each pin's join, so a chip-level check does not add it to the chip's share (doc/integration.rst)
+- sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
+- the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
+- a `--release` run leaves out the kit's extra DRC rules, among them the fill widths and fill-to-fill spacings, which only `make signoff` checks
+- the Liberty views are nominal, with no on-chip variation, and valid only within their stated input transitions (0.029 to 0.48 ns slow, 0.011 to 0.23 ns fast) and output loads (up to 0.25 pF); the fast end is not a Liberty attribute, clock-to-output is checked at the specification's loads only, the earliest and latest clock-to-output arcs rely on OpenSTA's reading of conditions, and no typical-corner Liberty is written (doc/integration.rst)
+- the LEF's antenna data gives no cumulative ratio (`ANTENNAMAXAREACAR`) of the block's own metal below each pin's join, and no chip-level antenna check was run with it
+- the trial top level shows access to each pin along its own track from outside the block, not by vias or from the side, and no DRC deck ran on it; OpenROAD's router also accepted the release 1.0 LEF, which only the check's clearance test rejects
 - `clk` skew is 0.350 ns at the slow corner, exactly at the aim of 0.35 ns; the balancing step of about half a buffer and the tree estimate's error against extraction limit it
 - eight mutants survive (3 of 30, 5 of 20 in control logic), each with its reason in doc/verification.rst
 - the SRAMs' self-test ports are tied off in the block, so the seven macros can be tested only through function (doc/integration.rst)
@@ -69,17 +77,20 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make bench` | the twelve bench runs through `signoff` |
 | `make cases` | regenerates tests/cases from the model and self-checks the model |
 | `make place` | synthesis to placement in `build/` |
-| `make gds` | the flow on to the routed, repaired, streamed and filled design |
+| `make gds` | the flow on to the routed and repaired design, its metal fill in the final database, and the filled stream |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF with the antenna data of every signal pin, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
-| `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds |
+| `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds, and the built path report to doc/path_report.rst |
 | `make trial_top` | a trial top level from the hand-off LEF alone (or `TRIAL_TOP_LEF`): the block as a macro with a port in front of each signal pin, routed by OpenROAD |
-| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, path report, hand-off views, trial top level |
-| `make path_report` | writes doc/path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the sign-off run in `SIGNOFF_OUT` |
+| `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, broadcast and shift paths, timing with the fill as ground, hand-off views, trial top level, path report |
+| `make fill_timing` | the worst setup and hold paths of each mode and corner with the metal fill extracted as ground, beside those without fill, in build/reports/ |
+| `make fill_extraction` | extracts the block with the fill of one window as fill shapes and as ground shapes, to show what the extractor sees |
+| `make kit_probe` | runs the kit's DRC rules on small cases of TM2.bR and the fill rules and lists the markers of each |
+| `make path_report` | writes build/views/hog_detector_path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the signed-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run, the sign-off parasitics into `build/views/` and the own checks; it takes about two hours |
-| `signoff run signoff/hog_detector.toml --release` | sign-off at the release bars, with no open item allowed, on a built layout |
+| `make signoff` | the flow to GDS, the views, the trial top level and the fill timing, the whole sign-off run, the sign-off parasitics and the path report into `build/views/`, and the own checks; it takes about two hours |
+| `signoff run signoff/hog_detector.toml --release` | sign-off at the release bars on a built layout |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
 
