@@ -5,7 +5,51 @@ Release 1.1 makes the hand-off views usable by the chip as delivered and puts th
 
 The layout was built three times. The working build was brought up from release 1.0's from the final stage on and signed off (run 09a). A fresh clone of commit 530c036 with an empty build folder ran the flow to GDS (clone X). A fresh clone of the release commit with an empty build folder ran ``make signoff`` (clone C). The release run judged clone X's layout, which is byte for byte that of clone C and of run 09a.
 
-RELEASE_RUNS_PLACEHOLDER
+Release run
+-----------
+
+Clone X, at commit ca948ac with its layout built from an empty folder at 530c036 (the two differ in no flow input but one constant moved in flow/fill.py, whose fill is byte for byte the same), ran ``make views fill_timing`` and then ``signoff run signoff/hog_detector.toml --release -j 7``: SIGNOFF PASS in 18 minutes, 31 checks passed and 3 not applicable. Sign-off passed both checks that carry a ``tool:`` row, with a note on each, so a release run does not refuse them. At the release bars DRC leaves out the kit's extra rules on a block of over 10,000 cells and ran 590 rules with density (1,037 s)::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  parasitics   3 of 3 items passed
+           note: nothing fails under the pending row hog_detector:parasitics:* in signoff 1.6d: remove the row if its fault is mended
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed    compared 212831 instances, 49205 nets and 124 ports
+   PASS  drc          3 of 3 items passed      ran 590 KLayout rules, density
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: nothing fails under the pending row hog_detector:drc:rule/TM2.bR in signoff 1.6d: remove the row if its fault is mended
+   PASS  mutants      3 of 3 items passed      27 of 30 caught, 15 of 20 in control logic
+   PASS  record       16 of 16 items passed
+   figures: bench_cycles_per_strip=990 synth_cells=31964 die_area_um2=4.6738e+06 cell_area_um2=9.523e+05
+            wire_length_um=2.5479e+06 power_mw=41.426 setup_slack_ns=0.34167 hold_slack_ns=0.030588
+   SIGNOFF PASS hog_detector: 31 passed; not applicable: frozen, levels, faults
+
+The figures equal release 1.0's to the last digit, since the fill does not enter sign-off's extraction, and runs/signoff.csv stands as it was.
+
+Clean rebuild
+-------------
+
+Clone C, a fresh clone of commit ca948ac, ran ``make signoff`` from an empty build folder in 1 h 40 min and exited 0. The flow took 34 minutes (place 119 s, tree 166 s, global route 331 s, detailed route 793 s, ECO 333 s, fill 112 s, fill in the database 12 s), the fill timing 4 minutes and the views 11 minutes, about 2.5 minutes a Liberty file. Its synthesized netlist, final database, DEF, GDS and netlist are byte for byte those of clone X, and its LEF, Liberty files and routed picture those committed. Sign-off ran every check with the kit's extra rules, 862 rules and the density rules (DRC 2,666 s)::
+
+   PASS  drc          3 of 3 items passed      ran 862 KLayout rules, density
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS hog_detector: 31 passed; not applicable: frozen, levels, faults
+
+The own checks then passed, 0 of 9 failed::
+
+   check_reset_x      PASS  430 clk and 107 ring_clk samples after reset, no unknown control output
+   check_scan         PASS  8 chains, 0 wrong bits at scan_out and 0 wrong flops
+   check_layout       PASS  clk skew 0.350 ns (slow), utilization 50.58%
+   check_straps       PASS  9,455 TopMetal2 shapes, 9,417 of them fill, no spacing under 5 um (TM2.bR)
+   check_paths        PASS  broadcast slack 5.813 ns, shift network 7.381 ns
+   check_fill_timing  PASS  fill as ground: func setup +0.253 ns (slow), hold +0.037 ns (fast)
+   check_views        PASS  20 ports, 122 bits; 299 antenna figures on 122 pins; 4,700 timing figures never
+                            optimistic and at most 10 ps pessimistic
+   check_trial_top    PASS  0 router violations, 122 of 122 nets joined, 0 wires too close to the obstruction
+   check_path_report  PASS  doc/path_report.rst equals the report of this run (DEF SHA-256 527c1c820c2afa52)
+
+The committed path report was written by run 09a, the sign-off of the same layout in the working build, and the clean run rewrote it identically.
 
 Hand-off views
 --------------
@@ -133,7 +177,7 @@ No density window failed.
 Kit rules
 ---------
 
-``make kit_probe`` draws 63 small cases and runs the kit's main and extra rules on them with sign-off's switches (8 s). TM2.bR gave a marker for a 10 um line beside a 3 um line 3 um apart, and none for two 10 um lines 3 um or 4.9 um apart over 100 um, which is the case of the block's straps. signoff/pending lists ``drc:rule/TM2.bR`` with a ``tool:`` reason, and ``check_straps`` stands in, now counting TopMetal2 fill as lines (9,458 shapes, 9,420 of them fill, no spacing under 5 um). Every fill rule of the kit's layout rules document is in the kit's decks after all: each of 48 fill faults got its rule's marker and 9 pairs at the limits got none. The extra rules hold the minimum fill widths and fill-to-fill spacings, so those are checked by ``make signoff`` but not at the release bars. No fill check of our own is written.
+``make kit_probe`` draws 63 small cases and runs the kit's main and extra rules on them with sign-off's switches (8 s). TM2.bR gave a marker for a 10 um line beside a 3 um line 3 um apart, and none for two 10 um lines 3 um or 4.9 um apart over 100 um, which is the case of the block's straps. signoff/pending lists ``drc:rule/TM2.bR`` with a ``tool:`` reason, and ``check_straps`` stands in, now counting TopMetal2 fill as lines (9,455 shapes in run 09, 9,417 of them fill, no spacing under 5 um). Every fill rule of the kit's layout rules document is in the kit's decks after all: each of 48 fill faults got its rule's marker and 9 pairs at the limits got none. The extra rules hold the minimum fill widths and fill-to-fill spacings, so those are checked by ``make signoff`` but not at the release bars. No fill check of our own is written.
 
 A ``--release`` run with the TM2.bR row, on the release 1.0 layout, gave SIGNOFF PASS with the note ``nothing fails under the pending row hog_detector:drc:rule/TM2.bR``. It does not refuse a ``tool:`` row.
 

@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` CLEAN_RUN_TEXT The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
+Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
 Two items stand in signoff/pending with a `tool:` reason, and sign-off passes with a note that nothing fails under them. The kit's DRC deck gives no TM2.bR marker between two TopMetal2 lines that are both wider than 5 um, so `check_straps` measures the rule. Sign-off's extraction leaves the metal fill out, so `check_fill_timing` times the layout with every fill box extracted as ground, which bounds the fill's effect (`func` setup +0.253 ns and hold +0.037 ns, against +0.342 and +0.031 ns without fill).
 
@@ -28,7 +28,7 @@ Two items stand in signoff/pending with a `tool:` reason, and sign-off passes wi
 | routing layers | Metal1 to Metal5 and TopMetal1; TopMetal2 for power | 0 um of signal wire on TopMetal2 | R09 |
 | static IR drop | at most 3% per rail | 0.033% VDD, 0.035% VSS | R09 |
 | cells | about 32,000 | 31,964 after synthesis (48,740 placed with tree, repair, taps and fill cells) | R09 |
-| DRC and LVS, with density | clean, no waiver | 0 markers with the density rules: 862 rules with the kit's extra rules in `make signoff`, RELEASE_RULES at the release bars; LVS 0 faults over 212,831 instances | R09 |
+| DRC and LVS, with density | clean, no waiver | 0 markers with the density rules: 862 rules with the kit's extra rules in `make signoff`, 590 at the release bars; LVS 0 faults over 212,831 instances | R09 |
 | metal density | kit's rules | Metal1 to Metal5 40.20 to 51.31%, TopMetal1 28.70%, TopMetal2 40.36%, Activ 36.38% | R09 |
 | line and branch coverage | 90% | 100% lines, 98.9% branches | R09 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 15 of 20 (75%) | R09 |
