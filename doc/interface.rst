@@ -1,7 +1,7 @@
 Detector interface
 ==================
 
-The detector ``hog_detector`` takes a luma pyramid one level at a time on a pixel stream, and sends a 64-bit record for every 48x96 window whose score reaches the programmed threshold. It is configured, and its score tables are loaded, over the chip's register ring, which runs on its own clock. This note gives everything that is seen at the ports and registers. The arithmetic and the internal schedule are in the specification.
+The detector ``hog_detector`` takes a luma pyramid one level at a time on a pixel stream, and sends a 64-bit record for every 48x96 window whose score reaches the programmed threshold. On request it ends each level's records with a marker record. It is configured, and its score tables are loaded, over the chip's register ring, which runs on its own clock. This note gives everything that is seen at the ports and registers. The arithmetic and the internal schedule are in the specification.
 
 Ports
 -----
@@ -145,7 +145,7 @@ The detector counts samples by the programmed geometry, never by ``pix_tlast``. 
      - ``geometry_error``
      - the level's ``width`` x ``height`` samples are accepted and dropped, and the level gives no records
 
-``pix_tready`` is low while the core is in reset, while no level is in progress (except in the cycle that takes an offered sample, below), and from the last sample of a level until that level is idle (its last records are in the queue). Inside a level it falls whenever the front end must wait for the scorer. A start of level is accepted only when the core is idle and enabled.
+``pix_tready`` is low while the core is in reset, while no level is in progress (except in the cycle that takes an offered sample, below), and from the last sample of a level until that level is idle (its last records, and its marker when one is due, are in the queue). Inside a level it falls whenever the front end must wait for the scorer. A start of level is accepted only when the core is idle and enabled.
 
 Start of level
 ~~~~~~~~~~~~~~
@@ -193,6 +193,40 @@ Detection stream
 
 The window covers samples ``8 column`` to ``8 column + 47`` and lines ``8 row`` to ``8 row + 95`` of its level. Records of one level leave in raster order of the windows (row by row, columns increasing), and levels leave in the order they were sent. The queue holds 16 records. When ``det_tready`` is low the scorer waits at a strip boundary, so no record is ever dropped.
 
+Level-end marker
+~~~~~~~~~~~~~~~~
+
+While CONTROL bit 1 (``level_marker``) is set, every accepted start of level ends in exactly one marker record. A start of level is accepted when the core takes the level's first sample, three cycles after the wait described above, and a level that is dropped for its geometry is accepted in the same way. The marker leaves after every window record of its level and before any record of the next level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1, marker
+   * - 62
+     - 1 if the level was dropped for its geometry (``geometry_error``)
+   * - 61:60
+     - 0
+   * - 59:56
+     - level index (``pix_tuser[4:1]`` of the level's first sample)
+   * - 55:32
+     - 0
+   * - 31:0
+     - number of window records of the level, 0 to 12,245
+
+Window records always have bit 63 clear, so bit 63 tells the two kinds apart.
+
+- The core reads ``level_marker`` when it accepts a start of level, and that setting holds for the whole level. Changing the bit never affects the level in progress.
+- A level with no window record gives a marker with a count of 0. So does a level dropped for its geometry, with bit 62 set.
+- A level ends after its programmed number of samples, as in the pixel stream section, and its marker follows its last record. A misplaced ``pix_tlast`` or a ``pix_tuser[0]`` inside the level changes neither the count of samples nor the marker.
+- The marker takes one queue entry. When the queue is full the marker waits for a pop, so no record is dropped. While it waits, ``pix_tready`` stays low and STATUS ``idle`` reads 0.
+- STATUS ``idle`` rises only after the marker is in the queue. The next start of level waits for it, and the three-cycle start-of-level wait counts from that point.
+- The marker adds no cycle inside a level, so the throughput is that of a level without it.
+
+The bit crosses to ``clk`` through its own two-flop synchronizer. A level whose first sample is taken at the fourth ``clk`` edge after the ``ring_clk`` edge at which the stop takes the CONTROL byte, or later, uses the new value. A level whose first sample is taken earlier uses either the old or the new value, and which one is free to the design. A host that writes ``level_marker`` in the same CONTROL byte that sets ``enable`` always gets the new value on the first level after the set, because the core takes no start of level until at least five ``clk`` cycles after it has seen the synchronized enable.
+
 Register ring
 -------------
 
@@ -231,11 +265,11 @@ Multi-byte registers are little-endian: the lowest address holds bits 7:0.
    * - 0x0000 to 0x0003
      - ID
      - read
-     - ``32'h484F_4701``
+     - ``32'h484F_4702``
    * - 0x0004
      - CONTROL
      - read, write
-     - bit 0 ``enable``
+     - bit 0 ``enable``, bit 1 ``level_marker``, bits 7:2 read 0
    * - 0x0005
      - STATUS
      - read
@@ -271,7 +305,7 @@ STATUS:
      - Meaning
    * - 0
      - ``idle``
-     - no level is in progress and the last level's records are in the queue
+     - no level is in progress and the last level's records (and its marker, when one is due) are in the queue
    * - 1
      - ``core_ready``
      - the core is out of reset and takes table words
@@ -337,7 +371,7 @@ The stop refuses a write, sets ``write_refused`` and leaves the register as it w
    * - CONTROL with ``enable`` going from 0 to 1
      - ``idle`` reads 0, or a table word is not yet acknowledged
 
-Clearing ``enable`` is always accepted, TABLE_ADDRESS and TABLE_DATA bytes 0 to 6 are always accepted, and a write of 1 to an ``enable`` that is already 1 changes nothing. A table word takes about 3 ring cycles and 3 core cycles to be acknowledged, well within the 8 ring cycles of the next word, so a word streamed in one frame is never refused while the core is ready and idle.
+Clearing ``enable`` is always accepted, and ``level_marker`` takes the value of bit 1 at every CONTROL write, even one whose enable set is refused. TABLE_ADDRESS and TABLE_DATA bytes 0 to 6 are always accepted, and a write of 1 to an ``enable`` that is already 1 changes nothing. A table word takes about 3 ring cycles and 3 core cycles to be acknowledged, well within the 8 ring cycles of the next word, so a word streamed in one frame is never refused while the core is ready and idle.
 
 The threshold and the geometry table are copied by the core when it sees ``enable`` rise, and again after a core reset if ``enable`` is 1. Because they cannot change while ``enable`` is 1, the copy never sees a byte in mid-change.
 
@@ -375,12 +409,27 @@ Where requests meet
      - the scorer runs one drain position for the finished strip, then waits
    * - strip boundary with fewer than LANES queue entries free
      - the scorer holds the finished strip's sums and waits, with no drain, until LANES entries are free; the order of waits is free to the design, but no record is lost
+   * - marker due with the queue full and ``det_tready`` low
+     - the marker waits for a pop and enters the queue at the edge that pops; ``idle`` stays 0 and ``pix_tready`` stays low until then, and a level that is already offered is taken three cycles after ``idle`` rises
+   * - change of ``level_marker`` near a start of level
+     - the level uses the new value if its first sample is taken at the fourth ``clk`` edge after the CONTROL byte or later; earlier, either value, and the level keeps the one it read
+   * - core reset while a marker waits or a level runs
+     - the marker and the level are discarded with the queue's records, and the level gives no marker
+   * - ring reset while a level with the marker runs
+     - ``level_marker`` is cleared for later levels, and the level in progress still ends with its marker
+   * - ring reset in the ring cycles around an enable set with ``level_marker``
+     - ``enable`` and ``level_marker`` are both cleared, and the next enable set must write ``level_marker`` again. If the core saw the short enable, a start of level that was already offered may still be accepted. That level ends in exactly one marker if the synchronized ``level_marker`` still read 1 when the level was accepted, and in none otherwise; which of the two is free to the design
 
 Resets
 ------
 
 Each reset must be held low for at least 320 ns (8 ``ring_clk`` cycles), and ``clk`` and ``ring_clk`` must run during it.
 
-- ``rst_n`` alone empties the queue, discards the level in progress and clears STATUS bits 3 to 6. During it ``pix_tready`` and ``det_tvalid`` are low and the stop reads ``core_ready`` as 0. Its assertion is synchronized to ``clk``, so no memory pin changes between clock edges. After it the core writes the held table word if it is valid and raises ``core_ready``, and then copies the configuration if ``enable`` is 1. It then waits for a start of level.
-- ``ring_rst_n`` alone clears CONTROL, ``write_refused`` and the frame state, so ``enable`` reads 0. THRESHOLD, GEOMETRY, TABLE_ADDRESS, TABLE_DATA and the held word are not reset by it. The core finishes the level in progress with its own copy of the configuration, then idles.
+- ``rst_n`` alone empties the queue, discards the level in progress and a marker that waits, and clears STATUS bits 3 to 6. During it ``pix_tready`` and ``det_tvalid`` are low and the stop reads ``core_ready`` as 0. Its assertion is synchronized to ``clk``, so no memory pin changes between clock edges. After it the core writes the held table word if it is valid and raises ``core_ready``, and then copies the configuration if ``enable`` is 1. It then waits for a start of level.
+- ``ring_rst_n`` alone clears CONTROL, ``write_refused`` and the frame state, so ``enable`` and ``level_marker`` read 0. THRESHOLD, GEOMETRY, TABLE_ADDRESS, TABLE_DATA and the held word are not reset by it. The core finishes the level in progress with its own copy of the configuration and the marker setting that it read at the level's start, then idles.
 - Both together leave the detector idle, with ``enable`` clear and the registers that ``ring_rst_n`` does not reset unchanged.
+
+Release 1.1 hosts
+-----------------
+
+The level-end marker is new in release 1.2. Release 1.1 reads ID as ``32'h484F_4701`` and has no ``level_marker``. A host written for release 1.1 writes 0 to CONTROL bit 1, so it never sets the bit, and every port then behaves as in release 1.1 apart from ID. Such a host must not write 1 to bit 1, which release 1.1 ignored and release 1.2 takes as ``level_marker``.

@@ -96,6 +96,10 @@ Data flow
      - ``hog_det_queue``
      - 16 records, first word fall-through, fill level and flags
      - flops
+   * - level-end marker
+     - ``hog_level_marker``
+     - marker setting, window record count, marker record and its queue push
+     - flops
    * - configuration
      - ``hog_config``, ``hog_ring_stop``
      - ring stop and register file, configuration copy, table writes, status
@@ -152,6 +156,41 @@ The strip takes 990 cycles, including the last strip of a row that has fewer tha
 
 After the last strip of a level the scorer always runs the drain position, after the same queue check. The level index and geometry travel with each update, so a drained update never takes another level's. A level is idle when its drain is done and its records are in the queue.
 
+Level-end marker
+----------------
+
+Release 1.2 adds the marker as a functional ECO on the signed-off release 1.1 layout. The release 1.1 sources stay in rtl/, and eco/ holds the change as patches that the build applies to a copy (see the integration notes).
+
+The marker unit watches the level from its accepted start to the point where the core is idle again, and then pushes one marker record when the level's setting asks for it. Its registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Function
+   * - ``marker_sync``
+     - 2
+     - synchronizer of CONTROL bit 1 from ``ring_clk``
+   * - ``marker_due``
+     - 1
+     - the level in progress asks for a marker, and its marker is not yet in the queue
+   * - ``marker_geometry``, ``marker_level``
+     - 1, 4
+     - geometry drop and level index of that level
+   * - ``marker_count``
+     - 14
+     - window records pushed since the level's start (at most 12,245)
+   * - ``marker_select``
+     - 1
+     - the marker is ready at the queue's write port
+
+At each accepted start of level (the gradient's one-cycle ``level_start`` or ``error_geometry`` pulse) the unit loads ``marker_due`` from the synchronized bit, takes the level index and the geometry flag, and clears the count. Every ``record_push`` adds one to the count. When ``marker_due`` is set and both ``front_idle`` and the sequencer's idle are high, the level's last record is in the queue, so ``marker_select`` is set. The marker is pushed in the first cycle after that with a free entry or a pop, and that push clears ``marker_due`` and ``marker_select``. The idle that the gradient, the configuration unit and STATUS see is the sequencer's idle with ``marker_due`` clear. With the marker off ``marker_due`` stays 0, so the core times every level as it did without the unit.
+
+The queue's write port takes ``marker_select ? marker : record_data``. The select and every field of the marker come from registers, and no window record is pushed while ``marker_select`` is set, so the path from the window score to ``record_data`` is unchanged and the multiplexer sits after ``record_data``. The queue entries and the output register gain bits 63 and 62, behind the entries' existing clock gates, since window records hold 0 there. Bits 61 and 60 stay constant 0.
+
+The marker follows the drain of the level's last strip, so it adds no cycle inside a level and a strip still takes 990 cycles.
+
 LANES is 6, set from trial synthesis to come nearest the planned 32,000 cells. A 1280x720 level then has 27 x 89 = 2,403 strips, or 23.8 ms at 100 MHz. A four-levels-per-octave pyramid is about 3.4 times the base level, so the core scores about 12.4 such 720p frames a second at full load (15 at the planned 8 lanes, where a 720p15 pyramid loads the core about 90%).
 
 Unit boundaries
@@ -178,8 +217,14 @@ The units meet at these signals, all on ``clk``.
      - sequencer, lanes and normalizer
      - one cycle in which every lane copies its shadow register to its active registers; ``strip_valid`` falls in the next cycle and the normalizer may then shift again
    * - ``record_push``, ``record_data[63:0]``
-     - accumulator, queue
-     - one record into the queue
+     - accumulator, queue and marker unit
+     - one window record into the queue
+   * - ``marker_push``, ``marker_select``, ``marker_record[63:0]``
+     - marker unit, queue
+     - one marker into the queue, and the write port's select
+   * - ``level_start``, ``error_geometry``, ``level_index[3:0]``
+     - gradient, marker unit
+     - an accepted start of level, with or without a valid geometry, and its index
    * - ``queue_level[4:0]``
      - queue, sequencer and configuration
      - fill level, 0 to 16
@@ -223,6 +268,7 @@ Crossings, all through ``hog_sync``:
 
 - A table word crosses as held data (word, address and a valid flag) with a two-phase request and acknowledge pair. The core toggles the acknowledge on every change of the synchronized request and writes only when the held valid flag is set. The stop clears the valid flag when the matching acknowledge returns, and the ring reset leaves the flag alone, so a request change caused by that reset is acknowledged without a write. After its own reset the core writes the held word once if it is valid, sets its acknowledge equal to the synchronized request, and only then raises ``core_ready``. Writing a word twice is harmless. After its reset the stop commits a word only once the synchronized acknowledge equals its request.
 - The configuration (threshold and the geometry table) is copied by the core at the synchronized rising edge of ``enable``, and after a core reset if ``enable`` is 1. The stop refuses configuration writes while ``enable`` is 1 or the core is busy, so the copied data is static.
+- CONTROL bit 1 (``level_marker``) crosses as a static level through its own synchronizer, and the core reads it only at an accepted start of level. It is not copied with the configuration, because a ring reset in the copy window would clear it while the copy samples it.
 - Status bits (idle, core ready, sticky errors, queue flags) cross one bit at a time as levels. The queue fill level crosses Gray-coded, since it moves by at most one a cycle.
 
 Each clock has one tree from its port. Leaf clusters hold at most eight sinks, because the kit's fanout limit of 8 holds on clock nets too, and every register and clock gate sits at its tree's full depth, with a leaf buffer beside it even where it stands alone on the die edge. The tree builder balances the gated trees only in whole buffers from its own wire estimate, so after it has run the flow brings each clock gate tree and each fifth-level branch of the register tree to the latest tree's mean arrival with delay buffers at its root, estimating clock wires with Metal4's RC, which matches the routed arrivals best. The SRAM clock pins leave the tree builder and hang on taps about 0.7 ns ahead of the mean register arrival at the slow corner, because the bank inputs need up to about 1 ns of hold there and the address and write paths have the setup slack to absorb the lead.
