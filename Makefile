@@ -380,3 +380,6 @@ $(BUILD)/reports/worst_paths_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.jso
 	$(call run_stage,worst_paths_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/worst_paths.tcl)
 
 .PHONY: path_report worst_paths check_path_report
+
+# The level-end marker ECO on the release 1.1 database
+include eco/eco.mk
