@@ -40,7 +40,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -46,12 +47,12 @@
+@@ -46,31 +47,31 @@
    "bench": {
      "top": "hog_detector_tb",
      "files": [
@@ -56,7 +56,30 @@
      ],
      "seconds": 40,
      "plusargs": [
-@@ -70,7 +71,7 @@
+-      "+test=workload",
+-      "+test=small",
+-      "+test=wide",
+-      "+test=tall",
+-      "+test=odd",
+-      "+test=gaps",
+-      "+test=errors",
+-      "+test=refused",
+-      "+test=core_reset",
+-      "+test=ring_reset",
+-      "+test=resets",
+-      "+test=status"
++      "+test=workload +cases=build/eco/src/tests/cases",
++      "+test=small +cases=build/eco/src/tests/cases",
++      "+test=wide +cases=build/eco/src/tests/cases",
++      "+test=tall +cases=build/eco/src/tests/cases",
++      "+test=odd +cases=build/eco/src/tests/cases",
++      "+test=gaps +cases=build/eco/src/tests/cases",
++      "+test=errors +cases=build/eco/src/tests/cases",
++      "+test=refused +cases=build/eco/src/tests/cases",
++      "+test=core_reset +cases=build/eco/src/tests/cases",
++      "+test=ring_reset +cases=build/eco/src/tests/cases",
++      "+test=resets +cases=build/eco/src/tests/cases",
++      "+test=status +cases=build/eco/src/tests/cases"
      ]
    },
    "spec": "doc/specification.rst",
