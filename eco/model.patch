@@ -205,11 +205,11 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
       "scene_seed": 1107, "table_seed": 2107, "table": "mixed"},
      {"name": "sweep", "levels": [(56, 104, 8), (120, 96, 9)], "threshold": 0,
       "scene_seed": 1108, "table_seed": 2108, "table": "extreme"},
-+    # Level-end marker: a 104x104 level whose 16 records fill the queue, a level after it, then a level with no
-+    # record, one dropped for its width and one with records, back to back.
++    # Level-end marker, on the table of case small: a 104x104 level whose 16 records fill the queue and a level
++    # after it, then a level with no record, one dropped for its width and one with records, back to back.
 +    {"name": "marker", "levels": [(104, 104, 4), (48, 96, 7), (48, 96, 9), (40, 96, 10), (56, 104, 11)],
 +     "threshold": [EVERY_WINDOW, EVERY_WINDOW, ("above", 2), ("above", 2), ("above", 2)],
-+     "scene_seed": 1111, "table_seed": 2109, "table": "mixed", "quiet_levels": [2]},
++     "scene_seed": 1115, "table_seed": 2102, "table": "extreme", "quiet_levels": [2]},
  ]
  
  TABLE_KINDS = {

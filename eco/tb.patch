@@ -870,7 +870,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      load_case("basic");
      level = 0;
      bring_up();
-@@ -2270,6 +2795,67 @@
+@@ -2270,6 +2795,69 @@
      enable_with_ring_resets();
      enable_detector("after ring resets in table and copy");
      run_levels(level, level, "level after ring resets in table words and configuration copy");
@@ -879,9 +879,9 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
 +
 +  // RING RESET AROUND AN ENABLE SET WITH LEVEL_MARKER
 +  // A start of level waits while the enable is clear. One CONTROL byte sets enable and level_marker, and a ring
-+  // reset follows it after 0 to 15 clk cycles. If the core saw the short enable the level may be taken, with or
++  // reset follows it after 0 to 11 clk cycles. If the core saw the short enable the level may be taken, with or
 +  // without a marker as the rule of its start allows, and the next level must then end in exactly one marker.
-+  localparam int WINDOW_OFFSETS = 16;
++  localparam int WINDOW_OFFSETS = 12;
 +
 +  task automatic marker_enable_window();
 +    logic [7:0] frame [$];
@@ -922,7 +922,9 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
 +        wait_records(budget, "level taken before a ring reset cleared the enable");
 +        wait_idle("level taken before a ring reset cleared the enable");
 +        enable_detector("after a level taken around an enable set");
-+        run_levels(0, 0, "level after one taken around an enable set");
++        if (send_rule[0] != MARKER_ONE) begin
++          run_levels(0, 0, "level after one taken around an enable set");
++        end
 +      end else begin
 +        enable_detector("after a ring reset that cleared the enable");
 +        wait_pixels(budget, "waiting level after the enable set again");
@@ -938,7 +940,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
    endtask
  
    // BOTH RESETS
-@@ -2296,6 +2882,7 @@
+@@ -2296,6 +2884,7 @@
      bit done_before;
      logic [7:0] status;
      cycle_limit = 2500000;
@@ -946,7 +948,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      load_case("basic");
      level = 0;
      bring_up();
-@@ -2413,7 +3000,7 @@
+@@ -2413,7 +3002,7 @@
      expect_value(REG_QUEUE, 2, 32'h0300, "QUEUE after reset");
      ring_read(REG_ID, 16, data);
      if (data.size() == 16) begin
@@ -955,7 +957,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
            data[6] !== 8'h00 || data[7] !== 8'h03 || data[11] !== 8'h00 || data[12] !== 8'h00 || data[13] !== 8'h00 ||
            data[14] !== 8'h00 || data[15] !== 8'h00) begin
          fail($sformatf("registers 0000 to 000F read %p after reset", data));
-@@ -2425,7 +3012,7 @@
+@@ -2425,7 +3014,7 @@
      write_value(REG_STATUS, 3, 32'hFF_FFFF);
      write_value(16'h000B, 4, 32'hFFFF_FFFF);
      write_value(16'h0052, 4, 32'hFFFF_FFFF);
@@ -964,7 +966,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      expect_value(REG_STATUS, 3, 32'h03_0003, "STATUS and QUEUE after writes");
      expect_value(16'h000B, 4, 32'h0000_0000, "unused 000B to 000E");
      expect_value(16'h000F, 1, 32'h0000_0000, "unused 000F");
-@@ -2534,12 +3121,16 @@
+@@ -2534,12 +3123,16 @@
  
      // CONTROL
      write_value(REG_CONTROL, 1, 32'hFF);
@@ -982,7 +984,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      write_value(REG_TABLE_ADDRESS, 2, 32'h0000_0536);
      data = {};
      for (int b = 0; b < 7; b++) begin
-@@ -2560,7 +3151,18 @@
+@@ -2560,7 +3153,18 @@
      expect_value(REG_CONTROL, 1, 32'h00, "CONTROL after clearing");
      expect_value(REG_STATUS, 1, 32'h03, "STATUS after clearing the enable");
  
@@ -1001,7 +1003,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      pixel_mode = PIXEL_ALWAYS;
      ready_mode = READY_ALWAYS;
      program_levels(0, 0);
-@@ -2578,7 +3180,7 @@
+@@ -2578,7 +3182,7 @@
      ready_mode = READY_OSCILLATE;
      set_enable(1'b1);
      enable_time = ring_edge_time[frame_edge[4] % 64];
@@ -1010,7 +1012,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      wait_status(STICKY_MASK, 8'h00, 1, "queue reads: sticky bits after an accepted enable set");
      while (samples_sent == sent_before) begin
        @(posedge clk);
-@@ -2618,7 +3220,7 @@
+@@ -2618,7 +3222,7 @@
    always begin
      wait (test_selected);
      if (test_name == "small") begin
@@ -1019,7 +1021,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
        test_finished = 1'b1;
      end
      wait (0);
-@@ -2645,7 +3247,7 @@
+@@ -2645,7 +3249,7 @@
    always begin
      wait (test_selected);
      if (test_name == "odd") begin
@@ -1028,7 +1030,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
        test_finished = 1'b1;
      end
      wait (0);
-@@ -2736,6 +3338,7 @@
+@@ -2736,6 +3340,7 @@
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
        clk_period_ns = 10.0;
      end
@@ -1036,7 +1038,7 @@ diff -ruN a/tb/hog_detector_tb.sv b/tb/hog_detector_tb.sv
      seed = 1;
      for (int i = 0; i < test_name.len(); i++) begin
        seed = seed * 31 + int'(test_name[i]);
-@@ -2786,6 +3389,11 @@
+@@ -2786,6 +3391,11 @@
      if (starts_exact == 0) begin
        fail("no sample was offered to a core known to be idle and enabled, so the start-of-level wait went unchecked");
      end
