@@ -73,7 +73,7 @@
 +      "+test=wide +cases=build/eco/src/tests/cases",
 +      "+test=tall +cases=build/eco/src/tests/cases",
 +      "+test=odd +cases=build/eco/src/tests/cases",
-+      "+test=gaps +cases=build/eco/src/tests/cases",
++      "+test=gaps +seed=3 +cases=build/eco/src/tests/cases",
 +      "+test=errors +cases=build/eco/src/tests/cases",
 +      "+test=refused +cases=build/eco/src/tests/cases",
 +      "+test=core_reset +cases=build/eco/src/tests/cases",
