@@ -112,6 +112,136 @@ The eight survivors are listed below. At commit 06ca9f5 each was run beside the 
 
 These are arguments backed by the side-by-side runs, not formal proofs.
 
+Level-end marker bench
+----------------------
+
+Release 1.2 is checked by the same bench with ``eco/tb.patch``, which the build applies to the copy of the sources that also carries the RTL, model and case patches (see the integration notes). The copy's ``design.json`` adds ``+cases=build/eco/src/tests/cases`` to every run, so the bench reads the patched cases, while ``tests/cases`` stays the default for release 1.1. The bench expects ID ``32'h484F_4702`` as the interface note gives it, not the value in ``hog_pkg``.
+
+The patched model writes ``marked.hex`` into every case: each level's records followed by its marker, with the fields of the interface note's Level-end marker section. ``check_model.py`` compares it with the scalar reference, and the bench checks that its window records are ``expected.hex`` and that each marker closes the level it follows. ``make eco_cases`` writes ``eco/cases.patch`` from the patched model and fails if a released case file changes by one byte, and ``make eco_cases_check`` fails when the committed patch is not what the model writes. One case is new, ``marker``, which uses the table of case ``small``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Size, index
+     - Records
+     - Purpose
+   * - 0
+     - 104x104, 4
+     - 16, every window
+     - its last strip fills the queue exactly
+   * - 1
+     - 48x96, 7
+     - 1
+     - offered back to back behind level 0
+   * - 2
+     - 48x96, 9
+     - 0
+     - threshold one above its best score
+   * - 3
+     - 40x96, 10
+     - 0
+     - dropped for its width, marker bit 62 set
+   * - 4
+     - 56x104, 11
+     - 3
+     - records after the two levels without any
+
+Every level the bench sends is accepted at the edge that takes its first sample. The bench keeps the time of each change of ``level_marker`` that it causes: the ``ring_clk`` edge that takes a CONTROL byte, or the assertion of a ring reset. A level taken more than three ``clk`` periods after the last change (at the fourth edge or later) must end in exactly one marker if the bit was 1, and in none if it was 0. A level taken earlier may end in either, never in two. Each marker is compared whole with the model's, so the count, the level index and bit 62 are checked. It must follow the level's last window record, and a record of a later level before it fails the run, as does a marker that no level is owed. With the bit clear the stream is therefore exactly the released ``expected.hex``. Each run also fails unless it checked at least one marker.
+
+The marker is on in all twelve runs. The cases of the change are folded into them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - Run
+     - Marker checks
+     - Covers
+   * - ``workload``
+     - The sustained run with the marker on. It still prints ``FIGURE cycles_per_strip 990``.
+     - throughput
+   * - ``small``
+     - The level with ``det_tready`` high, so the record and the marker each enter an empty queue and load the output register. Then fifteen levels, each held with ``det_tready`` low until STATUS reads idle and QUEUE reads 2: the record waits in the output register and the marker enters the store, whose write slot moves on by one a level, so a marker lands in each of the 15 store entries. Last, levels 2 to 4 of case ``marker`` back to back.
+     - DR-E1, no records, geometry drop
+   * - ``wide``, ``tall``
+     - The marker on at the maximum width and height.
+     -
+   * - ``odd``
+     - First with the marker off, against the released records. Then ``level_marker`` is written in the middle of levels 0 and 1, so levels 0 and 2 end in a marker and level 1 in none, and each level must have been taken with its setting settled.
+     - marker off, bit changed in a level
+   * - ``gaps``
+     - The marker on with ``pix_tvalid`` and ``det_tready`` gaps, queue stalls and the paced source, from ``+seed=3``. Then levels 0 and 1 of case ``marker`` with ``det_tready`` low: QUEUE reads full, STATUS reads not idle and level 1 is not taken while the marker waits. One pop lets the marker in, and level 1 must be taken at the fourth edge after that pop.
+     - queue full at the marker
+   * - ``errors``
+     - The level with ``pix_tlast`` early and missing ends in its marker, after its last record, with the exact count. So does the level with a start of level inside it. Orphan samples give no marker, and the levels 40 wide and 721 tall each give a marker with bit 62, index 15 and a count of 0.
+     - DR-E3
+   * - ``refused``
+     - A ring reset in mid-level leaves the level's marker. CONTROL written with only bit 1 while busy is not refused and reads back ``8'h02``, and an enable set refused while busy still takes bit 1.
+     - never refused
+   * - ``core_reset``
+     - The level discarded by a core reset in mid-traffic, or in a final update, gives no marker. Level 0 of case ``marker`` fills the queue with ``det_tready`` low, and a core reset falls while its marker waits: no record or marker follows, QUEUE reads empty, and the level sent again ends in one marker.
+     - reset while the marker waits
+   * - ``ring_reset``
+     - Ring resets while scoring leave the level's marker. The CONTROL byte of the 24 enable sets around the configuration copy carries ``level_marker``. Then, with a level of case ``small`` offered while the enable is clear, one CONTROL byte sets both bits and a ring reset follows 0 to 11 ``clk`` cycles later. Where the level is taken it ends in at most one marker, as the rule above allows, and where it was not taken with a settled setting the next level must end in one marker.
+     - DR-E2
+   * - ``resets``
+     - Core, ring and both resets in mid-level with the marker on.
+     -
+   * - ``status``
+     - ID, CONTROL bit 1 read back after writes of ``FF``, ``03``, ``01`` and ``02``, cleared by a ring reset, and the QUEUE reads with the marker in the count.
+     - registers
+
+In ``ring_reset`` the level was taken at 11 of the 12 offsets. At 1 to 3 cycles it was taken without a marker, at 4 and 5 cycles the setting was still crossing (one level had its marker and one had none), and from 6 cycles on it ended in one marker.
+
+We ran ``make eco_sources`` and then sign-off on the patched copy (``hog_detector_eco``, commit 19a9a20), with lock, design and bench, coverage and mutants as separate runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 bench
+     - Marker bench
+   * - bench, twelve runs
+     - 17.7 s
+     - 31.1 s of simulation, 22 s for the check
+   * - ``cycles_per_strip``
+     - 990
+     - 990
+   * - line and branch coverage
+     - 100%, 98.9%
+     - 100%, 98.9%
+   * - mutants caught
+     - 27 of 30, 15 of 20
+     - 27 of 30, 16 of 20
+
+Four of the drawn mutants fall in the marker logic (CONTROL bit 1 in the ring stop, the count's reset value, and the marker term of the core's idle twice), and all four are caught. The seven survivors are survivors of release 1.1 listed under Mutants, and the eighth of that list (the window context level loaded every cycle) is now proved equivalent.
+
+The ``gaps`` run starts from ``+seed=3`` in this bench. From its default seed the marker moves the random stalls of the queue case, and the scorer's step from a hold for room straight to a drain (``hog_sequencer``) was no longer reached. The sign-off build of this bench simulates about 1.8 times slower than a plain Verilator build of the same command (about 19 s for the twelve runs), which we have not explained. The 31.1 s is therefore the figure to hold against the 40 s.
+
+Each new check was seen to fail. On the release 1.1 RTL every run fails on the ID, on the CONTROL read-back and on the missing marker. Copies of the patched RTL with one fault each failed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run and message
+   * - store entry 5 not written by a marker push
+     - ``small``: an old entry (``0000000000000000``) where the marker was due
+   * - output register not loaded by a marker push into an empty queue
+     - ``small``: the level's record shown again after it
+   * - ``idle`` not held while the marker waits
+     - ``gaps``: level 1 taken while the marker of level 0 waited
+   * - setting read at the end of the level instead of its start
+     - ``odd``: a record of level 1 before the marker of level 0
+
+Not covered, or covered only in part:
+
+- The bench cannot see the queue entries. The sequence in ``small`` reaches every entry because of the release 1.1 queue's rule (a push to an empty queue loads the output register, every other push goes to the store), which the ECO keeps. Sign-off's netlist simulation repeats ``small`` on the ECO netlist, which is the gate-level check of DR-E1, together with equivalence. That run needs the ECO layout and has not yet been made with this bench.
+- The rule of the fourth ``clk`` edge is applied to a ring reset too, from its assertion. The interface note leaves the outcome free only "around an enable set", so a design that held the synchronized bit longer after a ring reset would fail here, not in the specification.
+- The ring resets around the enable set fall at one random phase within each ``clk`` cycle. The synchronizer itself is the crossing check's.
+- The time from the marker's push to ``idle`` is checked only through the start of the next level.
+
 Own checks
 ----------
 
