@@ -424,6 +424,35 @@ foreach mode $modes {
 }
 note "limits: max_transition read on [llength $input_bits] input pins of [llength $liberty_files] Liberty files"
 
+# LOAD AXIS
+# Clock-to-output is also compared at the middle of every interval of the load axis, where the tables interpolate.
+proc load_axis {path} {
+  set text [read_file $path]
+  if {![regexp {\n  capacitive_load_unit \(1,pF\);\n} $text]} {
+    fail "$path does not give its loads in pF"
+  }
+  if {![regexp {\n  lu_table_template\(output_template\) \{\n    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;\n    index_1\("[^"]*"\);\n    index_2\("([^"]*)"\);\n  \}} $text -> values]} {
+    fail "no load axis in the output template of $path"
+  }
+  set loads [lmap value [split $values ,] {string trim $value}]
+  if {[llength $loads] < 2} {
+    fail "$path has [llength $loads] load points"
+  }
+  foreach load $loads {
+    if {![string is double -strict $load]} {
+      fail "unparsed load $load in $path"
+    }
+  }
+  if {[lsort -real -unique $loads] ne $loads} {
+    fail "the load axis of $path does not rise: $loads"
+  }
+  return $loads
+}
+
+proc middles {points} {
+  lmap low [lrange $points 0 end-1] high [lrange $points 1 end] {format %.4f [expr {($low + $high) / 2}]}
+}
+
 # TIMING
 set wrapper $work/hog_detector_view.v
 set channel [open $wrapper w]
@@ -455,6 +484,77 @@ set groups {
 set bound 10.0
 set compared 0
 set threads $::env(CHECK_THREADS)
+
+# Pessimism of each figure in ps, gathered by port group and figure
+proc pessimism {layout_figures view_figures} {
+  global groups
+  set results {}
+  dict for {key layout} $layout_figures {
+    lassign $key setting port figure
+    set view [dict get $view_figures $key]
+    set pessimism [expr {1000 * ($figure eq "clock_to_output_min" ? $layout - $view : $view - $layout)}]
+    set group ""
+    foreach {name patterns} $groups {
+      foreach pattern $patterns {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+          set group $name
+          break
+        }
+      }
+      if {$group ne ""} {
+        break
+      }
+    }
+    if {$group eq ""} {
+      fail "port $port is in no group of the report"
+    }
+    dict lappend results "$group $figure" [list $pessimism $port $setting]
+  }
+  return $results
+}
+
+proc judge {mode corner_name results where} {
+  global groups bound
+  foreach {group patterns} $groups {
+    foreach figure {setup hold clock_to_output_max clock_to_output_min} {
+      if {![dict exists $results "$group $figure"]} {
+        continue
+      }
+      set sorted [lsort -real -index 0 [dict get $results "$group $figure"]]
+      lassign [lindex $sorted 0] least least_port least_setting
+      lassign [lindex $sorted end] most most_port most_setting
+      set line [format "%-5s %-15s %-8s %-19s%s pessimism %6.1f to %6.1f ps over %3d figures" \
+        $mode $corner_name $group $figure $where $least $most [llength $sorted]]
+      set optimistic 0
+      set excessive 0
+      foreach result $sorted {
+        if {[lindex $result 0] < 0} {
+          incr optimistic
+        } elseif {[lindex $result 0] > $bound} {
+          incr excessive
+        }
+      }
+      if {$optimistic} {
+        miss "$line, $optimistic optimistic, worst $least_port at $least_setting"
+      } elseif {$excessive} {
+        miss "$line, $excessive over $bound ps, worst $most_port at $most_setting"
+      } else {
+        note $line
+      }
+    }
+  }
+}
+
+set output_bits 0
+dict for {name port} $netlist {
+  if {[lindex $port 0] eq "output"} {
+    incr output_bits [lindex $port 1]
+  }
+}
+set off_grid_compared 0
+set off_grid_all_loads {}
+set off_grid_least {}
+set off_grid_most {}
 foreach mode $modes {
   foreach {corner corner_name} $corners {
     set spef $signoff_out/parasitics/$corner_name.spef
@@ -462,23 +562,31 @@ foreach mode $modes {
     if {![file readable $spef]} {
       fail "missing $spef"
     }
+    set liberty_file $views/hog_detector_${mode}_$corner_name.lib
+    set off_grid_loads [middles [load_axis $liberty_file]]
     set figures {}
+    set off_grid {}
     foreach side {flat model} {
       set figures_file $work/${side}_${mode}_$corner.txt
+      set off_grid_file $work/${side}_${mode}_${corner}_off_grid.txt
       set log $work/${side}_${mode}_$corner.log
       set settings [list env VIEWS_SIDE=$side VIEWS_MODE=$mode VIEWS_CORNER=$corner VIEWS_FIGURES=$figures_file \
+        VIEWS_OFF_GRID=$off_grid_file VIEWS_LOADS=$off_grid_loads \
         VIEWS_ODB=$build/final.odb VIEWS_SPEF=$spef VIEWS_RANGE=$range_file VIEWS_WRAPPER=$wrapper \
-        VIEWS_LIBERTY=$views/hog_detector_${mode}_$corner_name.lib]
+        VIEWS_LIBERTY=$liberty_file]
       set tool [expr {$side eq "flat" ? [list openroad -no_init -no_splash -threads $threads -exit] : [list sta -no_init -no_splash -exit]}]
-      if {[catch {exec {*}$settings {*}$tool checks/views_timing.tcl > $log 2>@1}] || ![file readable $figures_file]} {
+      if {[catch {exec {*}$settings {*}$tool checks/views_timing.tcl > $log 2>@1}] || ![file readable $figures_file] ||
+          ![file readable $off_grid_file]} {
         fail "the $side timing of $mode at $corner_name stopped, see $log"
       }
-      foreach line [split [string trim [read_file $figures_file]] \n] {
-        if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
-          fail "unparsed line in $figures_file: $line"
+      foreach {table path} [list figures $figures_file off_grid $off_grid_file] {
+        foreach line [split [string trim [read_file $path]] \n] {
+          if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+            fail "unparsed line in $path: $line"
+          }
+          lassign $line setting port figure value
+          dict set $table $side "$setting $port $figure" $value
         }
-        lassign $line setting port figure value
-        dict set figures $side "$setting $port $figure" $value
       }
     }
     if {[lsort [dict keys [dict get $figures flat]]] ne [lsort [dict keys [dict get $figures model]]]} {
@@ -493,61 +601,36 @@ foreach mode $modes {
       fail "$mode $corner_name: [llength $timed] port and setting pairs timed, $expected expected"
     }
 
-    # Pessimism of each figure in ps, gathered by port group and figure
-    set results {}
-    dict for {key layout} [dict get $figures flat] {
-      lassign $key setting port figure
-      set view [dict get $figures model $key]
-      set pessimism [expr {1000 * ($figure eq "clock_to_output_min" ? $layout - $view : $view - $layout)}]
-      set group ""
-      foreach {name patterns} $groups {
-        foreach pattern $patterns {
-          if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-            set group $name
-            break
-          }
-        }
-        if {$group ne ""} {
-          break
-        }
-      }
-      if {$group eq ""} {
-        fail "port $port is in no group of the report"
-      }
-      dict lappend results "$group $figure" [list $pessimism $port $setting]
-      incr compared
+    judge $mode $corner_name [pessimism [dict get $figures flat] [dict get $figures model]] ""
+    incr compared [dict size [dict get $figures flat]]
+
+    # Every output at every load off the grid and three transition settings, with both clock-to-output figures
+    set off_grid_flat [dict get $off_grid flat]
+    if {[lsort [dict keys $off_grid_flat]] ne [lsort [dict keys [dict get $off_grid model]]]} {
+      fail "$mode $corner_name: off the load grid, the layout and the views give figures for different ports or settings"
     }
-    foreach {group patterns} $groups {
-      foreach figure {setup hold clock_to_output_max clock_to_output_min} {
-        if {![dict exists $results "$group $figure"]} {
-          continue
-        }
-        set sorted [lsort -real -index 0 [dict get $results "$group $figure"]]
-        lassign [lindex $sorted 0] least least_port least_setting
-        lassign [lindex $sorted end] most most_port most_setting
-        set line [format "%-5s %-15s %-8s %-19s pessimism %6.1f to %6.1f ps over %3d figures" \
-          $mode $corner_name $group $figure $least $most [llength $sorted]]
-        set optimistic 0
-        set excessive 0
-        foreach result $sorted {
-          if {[lindex $result 0] < 0} {
-            incr optimistic
-          } elseif {[lindex $result 0] > $bound} {
-            incr excessive
-          }
-        }
-        if {$optimistic} {
-          miss "$line, $optimistic optimistic, worst $least_port at $least_setting"
-        } elseif {$excessive} {
-          miss "$line, $excessive over $bound ps, worst $most_port at $most_setting"
-        } else {
-          note $line
-        }
+    set expected [expr {2 * 3 * [llength $off_grid_loads] * $output_bits}]
+    if {[dict size $off_grid_flat] != $expected} {
+      fail "$mode $corner_name: [dict size $off_grid_flat] clock-to-output figures off the load grid, $expected expected"
+    }
+    set results [pessimism $off_grid_flat [dict get $off_grid model]]
+    judge $mode $corner_name $results " off grid"
+    foreach result [concat {*}[dict values $results]] {
+      set value [lindex $result 0]
+      if {$off_grid_least eq "" || $value < $off_grid_least} {
+        set off_grid_least $value
+      }
+      if {$off_grid_most eq "" || $value > $off_grid_most} {
+        set off_grid_most $value
       }
     }
+    incr off_grid_compared $expected
+    set off_grid_all_loads [lsort -real -unique [concat $off_grid_all_loads $off_grid_loads]]
   }
 }
 note "timing: $compared figures compared at 5 input transition settings, each never optimistic and at most $bound ps pessimistic"
+note [format "off grid: %d clock-to-output figures of %d outputs at the loads %s pF between the load points, pessimism %.1f to %.1f ps" \
+  $off_grid_compared $output_bits [join $off_grid_all_loads ", "] $off_grid_least $off_grid_most]
 
 set channel [open $report_file w]
 puts $channel [join $lines \n]

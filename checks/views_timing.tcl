@@ -6,7 +6,9 @@ set side $::env(VIEWS_SIDE)
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set figures_file $::env(VIEWS_FIGURES)
-file delete $figures_file
+set off_grid_file $::env(VIEWS_OFF_GRID)
+set off_grid_loads $::env(VIEWS_LOADS)
+file delete $figures_file $off_grid_file
 
 read_liberty $cell_lib($corner)
 if {$side eq "flat"} {
@@ -108,7 +110,41 @@ foreach {setting data_edge clock_edge} $settings {
   }
 }
 
+# LOADS OFF THE GRID
+# Every output takes each load between two points of the tables' load axis in turn, at both ends and the middle of
+# the transition range. The layout side reads its parasitics again after each load, because a load set once the
+# design has been timed changes only part of the delay calculation.
+set off_grid_lines {}
+foreach load $off_grid_loads {
+  set_load $load [all_outputs]
+  if {$side eq "flat"} {
+    read_spef $::env(VIEWS_SPEF)
+  }
+  foreach edge [list $transition_min $middle $transition_max] {
+    set_input_transition $edge $data_ports
+    set_input_transition $edge $clock_ports
+    set setting [format "load_%.4f_data_%.4f_clock_%.4f" $load $edge $edge]
+    dict for {name clocks} $port_clocks {
+      set port [get_ports $name]
+      if {[get_property $port direction] ne "output"} {
+        continue
+      }
+      set setup_slack [get_property $port slack_max]
+      set hold_slack [get_property $port slack_min]
+      if {$setup_slack >= 1e29 || $hold_slack >= 1e29} {
+        error "$name has no constrained path"
+      }
+      set period [dict get $periods [lindex $clocks 0]]
+      lappend off_grid_lines [format "%s %s clock_to_output_max %.5f" $setting $name [expr {$period - $setup_slack}]]
+      lappend off_grid_lines [format "%s %s clock_to_output_min %.5f" $setting $name $hold_slack]
+    }
+  }
+}
+
 set channel [open $figures_file w]
 puts $channel [join $lines \n]
 close $channel
-puts "[llength $lines] figures"
+set channel [open $off_grid_file w]
+puts $channel [join $off_grid_lines \n]
+close $channel
+puts "[llength $lines] figures, [llength $off_grid_lines] at loads off the grid"
