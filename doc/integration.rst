@@ -91,7 +91,28 @@ The tables are built as follows (flow/view_liberty.tcl):
 
 The views of release 1.0 were written at the single edge of the driver with no chip wire, so they miss wherever the chip's edge differs from it. Their worst setup miss has a slow data edge and a fast clock edge, and their worst hold miss the reverse.
 
-The check compares clock-to-output at the specification's loads alone. A probe by a script that is not committed, at six loads between the points of the load axis (5 to 225 fF), at both ends and the middle of the clock transition range in ``func`` at both corners, found the views 1.2 to 8.5 ps pessimistic on all 83 outputs.
+Clock-to-output is also held to the same bounds between the points of the load axis, where the tables interpolate. Every output takes the middle load of each interval in turn (5.5, 15, 35, 75, 125, 175 and 225 fF), at both ends and the middle of the transition range, in both modes at both corners. The layout side reads its parasitics again after each load, because OpenSTA applies a load set after the first timing to only part of its delay calculation. On the release 1.1 layout and views (commit ca948ac), the check of commit 52320e1 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figures, both modes
+     - Latest clock-to-output (ps)
+     - Earliest clock-to-output (ps)
+     - Largest interpolation error
+   * - slow
+     - 6,972
+     - +1.6 to +5.3
+     - +4.5 to +8.5
+     - 50 to 100 fF (``det_tdata``)
+   * - fast
+     - 6,972
+     - +1.7 to +8.5
+     - +1.2 to +8.5
+     - 200 to 250 fF (``det_tdata``)
+
+Every figure lies within 3.8 ps of the 5 ps guard. Only the middle of each interval is sampled, so a bend in a layout delay elsewhere in an interval is not seen.
 
 Note the limits of the models:
 

@@ -143,8 +143,8 @@ Sign-off judges the bench, the netlists and the layout. We add nine checks of ou
      - Setup and hold of the final layout in both modes at the slow and fast corners, with every metal fill box extracted as a shape of the ground net (``make fill_timing``), are positive. It stands in for sign-off's extraction, which leaves the fill out.
      - a report with a hold slack of -0.004 ns, and a report without its hold line
    * - ``check_views``
-     - The hand-off views in ``build/views``: the LEF, the four Liberty files and both netlists have the same ports, directions, buses and supply pins, and every LEF pin lies on the edge and layer of the floorplan (pixels west, detections east, the ring with its clock and reset north, ``clk``, ``rst_n`` and scan south). Every Liberty input pin states the slow end of its corner's input transition range as ``max_transition``. Per port, mode and corner, the Liberty's setup, hold and earliest and latest clock-to-output times are never optimistic against the final layout's own, timed flat with sign-off's parasitics, and at most 10 ps pessimistic, at both ends of the range on the data and the clock pins and at its middle.
-     - the Liberty views of release 1.0 (72 misses: no ``max_transition``, and up to 290 ps optimistic on setup and 168 ps on hold), and a LEF with ``pix_tvalid`` moved to the east edge
+     - The hand-off views in ``build/views``: the LEF, the four Liberty files and both netlists have the same ports, directions, buses and supply pins, and every LEF pin lies on the edge and layer of the floorplan (pixels west, detections east, the ring with its clock and reset north, ``clk``, ``rst_n`` and scan south). Every Liberty input pin states the slow end of its corner's input transition range as ``max_transition``. Per port, mode and corner, the Liberty's setup, hold and earliest and latest clock-to-output times are never optimistic against the final layout's own, timed flat with sign-off's parasitics, and at most 10 ps pessimistic, at both ends of the range on the data and the clock pins and at its middle. Clock-to-output is held to the same bounds at the middle of every interval of the Liberty's load axis, on every output.
+     - the Liberty views of release 1.0 (72 misses: no ``max_transition``, and up to 290 ps optimistic on setup and 168 ps on hold), a LEF with ``pix_tvalid`` moved to the east edge, and a copy of the ``func`` slow Liberty with the latest clock-to-output of ``det_tdata[0]`` at 50 fF and the fastest clock edge made 20 ps shorter (1 miss, off the load grid alone: 5.1 and 5.8 ps optimistic at 35 and 75 fF)
    * - ``check_trial_top``
      - The trial top level of ``make trial_top``, built from the LEF under test (``TRIAL_TOP_LEF``, by default ``build/views/hog_detector.lef``) as it is now: the detailed router finished with 0 violations, the trial has one net for each signal pin of the LEF, the wires of every net join its port to its block pin, and every wire keeps its layer's minimum spacing from the block's obstruction.
      - the release 1.0 LEF (122 wires abut the obstruction), a database with one net's wire removed and another's ended 1 um short of its pin, a result built from another LEF, a recorded count of 3 violations, and a stopped router

@@ -193,5 +193,5 @@ Not run or not checked
 - At the release bars DRC leaves out the kit's extra rules, among them the minimum fill widths and fill-to-fill spacings. ``make signoff`` runs them.
 - The trial top level shows access along each pin's track from outside only, with no via or side access, and no DRC deck ran on it. No chip-level antenna check ran with the new LEF.
 - The LEF gives no cumulative antenna ratio of the block's own metal below each pin's join. A checker that reads only the pin layer's partial area ignores the areas given above it.
-- ``check_views`` compares clock-to-output at the specification's loads only. Loads between the table points were probed once (1.2 to 8.5 ps pessimistic) by a script that is not committed. The fast end of the transition range is not a Liberty attribute, the clock-tree latency arcs carry no guard, and the two clock-to-output arcs rely on OpenSTA's reading of conditions.
+- ``check_views`` of this run compared clock-to-output at the specification's loads only. Since commit 52320e1 it also compares every output at the middle of each interval of the load axis. On this run's layout and views that gives 13,944 figures, 1.2 to 8.5 ps pessimistic and never optimistic (doc/integration.rst). The fast end of the transition range is not a Liberty attribute, the clock-tree latency arcs carry no guard, and the two clock-to-output arcs rely on OpenSTA's reading of conditions.
 - The skew of 0.350 ns meets the aim of 0.35 ns with no room, as in release 1.0.

@@ -58,7 +58,7 @@ Open:
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
 - a `--release` run leaves out the kit's extra DRC rules, among them the fill widths and fill-to-fill spacings, which only `make signoff` checks
-- the Liberty views are nominal, with no on-chip variation, and valid only within their stated input transitions (0.029 to 0.48 ns slow, 0.011 to 0.23 ns fast) and output loads (up to 0.25 pF); the fast end is not a Liberty attribute, clock-to-output is checked at the specification's loads only, the earliest and latest clock-to-output arcs rely on OpenSTA's reading of conditions, and no typical-corner Liberty is written (doc/integration.rst)
+- the Liberty views are nominal, with no on-chip variation, and valid only within their stated input transitions (0.029 to 0.48 ns slow, 0.011 to 0.23 ns fast) and output loads (up to 0.25 pF); the fast end is not a Liberty attribute, clock-to-output between the points of the load axis is checked at the middle of each interval only, the earliest and latest clock-to-output arcs rely on OpenSTA's reading of conditions, and no typical-corner Liberty is written (doc/integration.rst)
 - the LEF's antenna data gives no cumulative ratio (`ANTENNAMAXAREACAR`) of the block's own metal below each pin's join, and no chip-level antenna check was run with it
 - the trial top level shows access to each pin along its own track from outside the block, not by vias or from the side, and no DRC deck ran on it; OpenROAD's router also accepted the release 1.0 LEF, which only the check's clearance test rejects
 - `clk` skew is 0.350 ns at the slow corner, exactly at the aim of 0.35 ns; the balancing step of about half a buffer and the tree estimate's error against extraction limit it
