@@ -114,3 +114,15 @@ built = "build/views/hog_detector.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+# ECO SIZE
+# Set from the patch plan before the ECO's first routed run: 530 cells copied from the patched synthesis (509 logic
+# cells and 21 scan flops) on 1,055 rewired endpoint pins, 530 new nets and 399 start nets that gain or lose pins.
+# The bounds leave about 30% for repair buffers and for neighbours that the router rips up.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
