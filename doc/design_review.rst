@@ -133,3 +133,33 @@ Second review
      - moderate
      - Configuration writes are refused whenever ``enable`` is 1 as well as whenever the core is busy.
      - ``refused``: configuration burst while enabled and idle is refused
+
+Level-end marker
+----------------
+
+The plan for the release 1.2 marker, a functional ECO on release 1.1, was reviewed from the requirements and the plan alone. Bench runs are those of the ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-E1
+     - A patch made of the fan-in cones of changed registers alone misses changed clock-gate enables. A marker pushed while the write pointer is at entry 5 advances the pointer and the fill level, but entry 5's gate keeps its release 1.1 enable, so the entry keeps an old record and ``det_tdata`` shows it where the marker should be.
+     - serious
+     - The patch is the cones of every changed endpoint (register inputs, clock-gate enables, output ports and macro pins), found by comparing the release 1.1 and patched netlists endpoint by endpoint. Entries get flops for bits 63 and 62 where synthesis removed them (release 1.1 synthesis kept them, so none were needed).
+     - sign-off ``equiv`` of the ECO netlist against the patched RTL; ``small``: a marker lands in the output register and in each of the 15 store entries, and sign-off ``gatesim`` repeats the run on the ECO's synthesized and final netlists
+   * - DR-E2
+     - ``level_marker`` as a configuration bit copied at the enable set and cleared by a ring reset: a ring reset in the two ring cycles of the copy clears it while the core's copy flop samples it without a synchronizer.
+     - serious
+     - CONTROL bit 1, cleared by a ring reset with the enable, crossing through its own two-flop synchronizer and latched by the core at each accepted start of level.
+     - sign-off ``crossings`` of the ECO configuration (the marker synchronizer listed); ``ring_reset``: a ring reset 0 to 11 ``clk`` cycles after a CONTROL write of enable and marker, every level's marker held to the rule of its start, then the next level and its marker
+   * - DR-E3
+     - A marker at a ``pix_tlast`` error would precede the level's remaining records, since the level is counted by its geometry and runs on after a line error.
+     - moderate
+     - The marker always follows the programmed sample count and the level's last record. Line errors do not change it.
+     - ``errors``: a level with ``pix_tlast`` early and missing and the marker on, marker last with the exact count
