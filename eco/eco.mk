@@ -19,3 +19,71 @@ $(ECO_SRC)/design.json: $(call stamp,eco_sources,$(ECO_SOURCE_FILES) $(ECO_PATCH
 	done
 
 .PHONY: eco_sources
+
+# PATCHED SYNTHESIS
+# The frozen synthesis script on the patched copy, with the files in the order that the copy's design.json gives.
+ECO_SYNTH := $(ECO)/synth
+eco_synth: $(ECO_SYNTH)/synth.v
+$(ECO_SYNTH)/synth.v: $(call stamp,eco_synth,$(STAMPS)/eco_sources $(ECO_SRC)/design.json flow/synth.tcl flow/kit.tcl flow/abc_delay.script flow/remove_buffers.v,YOSYS)
+	$(call run_stage,eco_synth,BUILD=$(ECO_SYNTH) RTL_FILES="$$(tclsh eco/design_files.tcl $(ECO_SRC))" $(YOSYS) -c flow/synth.tcl)
+
+.PHONY: eco_synth
+
+# ENDPOINT COMPARISON
+# Both netlists are read into OpenROAD and dumped pin by pin, so that names are spelled as the database spells them.
+# The comparison writes the patch description and its size before the ECO runs.
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_TOOLS := eco/eco_netlist.py eco/dump_netlist.tcl
+eco_diff: $(ECO)/diff/patch.txt
+$(ECO)/diff/patch.txt: $(call stamp,eco_diff,$(STAMPS)/synth $(STAMPS)/eco_synth $(BUILD)/synth.v $(ECO_SYNTH)/synth.v eco/eco_diff.py $(ECO_TOOLS) $(KIT_SETTINGS),OPENROAD PYTHON)
+	@mkdir -p $(ECO)/diff
+	$(call run_stage,eco_dump_release,NETLIST_SOURCE=$(BUILD)/synth.v NETLIST_DUMP=$(ECO)/diff/release.net $(OPENROAD) eco/dump_netlist.tcl)
+	$(call run_stage,eco_dump_patched,NETLIST_SOURCE=$(ECO_SYNTH)/synth.v NETLIST_DUMP=$(ECO)/diff/patched.net $(OPENROAD) eco/dump_netlist.tcl)
+	$(call run_stage,eco_diff,$(PYTHON) eco/eco_diff.py $(ECO_LIBERTY) $(ECO)/diff/release.net $(ECO)/diff/patched.net $(ECO)/diff)
+	@cat $(ECO)/diff/eco_diff.txt | head -n 9
+
+# PATCH
+# The plan lays the patch onto the start database, the edit script applies it, and the patched database is then held
+# equal to the patched netlist at every endpoint.
+eco_patch: $(ECO)/patched.odb
+$(ECO)/patched.odb: $(call stamp,eco_patch,$(STAMPS)/eco_diff $(STAMPS)/final $(STAMPS)/stitch $(ECO)/diff/patch.txt $(BUILD)/final_unfilled.odb $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/scan_chain_order.txt eco/eco_plan.py eco/eco_patch.tcl eco/eco_verify.py $(ECO_TOOLS) $(KIT_SETTINGS),OPENROAD PYTHON)
+	@mkdir -p $(ECO)/plan $(ECO)/reports
+	$(call run_stage,eco_dump_start,NETLIST_SOURCE=$(BUILD)/final_unfilled.odb NETLIST_DUMP=$(ECO)/start.net $(OPENROAD) eco/dump_netlist.tcl)
+	$(call run_stage,eco_plan,$(PYTHON) eco/eco_plan.py $(ECO_LIBERTY) $(ECO)/diff/patched.net $(ECO)/start.net $(ECO)/diff/patch.txt $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/scan_chain_order.txt $(ECO)/plan)
+	$(call run_stage,eco_patch,$(OPENROAD) eco/eco_patch.tcl)
+	$(call run_stage,eco_dump_patch,NETLIST_SOURCE=$(ECO)/patched.odb NETLIST_DUMP=$(ECO)/patched.net $(OPENROAD) eco/dump_netlist.tcl)
+	$(call run_stage,eco_verify,$(PYTHON) eco/eco_verify.py $(ECO_LIBERTY) $(ECO)/diff/patched.net $(ECO)/patched.net $(ECO)/diff/patch.txt $(ECO)/plan)
+	cp $(ECO)/plan/scan_chains.txt $(ECO)/plan/scan_chain_order.txt $(ECO)/reports/
+	@cat $(ECO)/plan/plan.txt | head -n 9
+
+# PLACEMENT
+eco_place: $(ECO)/placed.odb
+$(ECO)/placed.odb: $(call stamp,eco_place,$(STAMPS)/eco_patch $(ECO)/patched.odb eco/eco_place.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_place,$(OPENROAD) eco/eco_place.tcl)
+
+# ROUTING
+# Only the nets whose pins changed are routed again, on the detailed router's 8 threads.
+eco_route: $(ECO)/routed.odb
+$(ECO)/routed.odb: $(call stamp,eco_route,$(STAMPS)/eco_place $(ECO)/placed.odb eco/eco_route.tcl $(KIT_SETTINGS),OPENROAD ROUTE_THREADS)
+	$(call run_stage,eco_route,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_route.tcl)
+	@cat $(ECO)/reports/route_summary.txt
+
+.PHONY: eco_diff eco_patch eco_place eco_route
+
+# REPAIR
+# The routed ECO is extracted by the flow's own script, and repaired against both corners.
+$(ECO)/routed_slow.spef $(ECO)/routed_fast.spef &: $(call stamp,eco_extract,$(STAMPS)/eco_route $(ECO)/routed.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_extract,BUILD=$(ECO) STAGE=routed $(OPENROAD) flow/extract.tcl)
+
+eco_repair: $(ECO)/eco.odb
+$(ECO)/eco.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef eco/eco_repair.tcl $(KIT_SETTINGS) $(SDC),OPENROAD ROUTE_THREADS)
+	$(call run_stage,eco_repair,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+
+# FINAL VIEWS
+# The flow's final script on the repaired ECO database gives the same files as for the release, under $(ECO).
+eco_final: $(ECO)/final_unfilled.odb
+$(ECO)/final_unfilled.odb $(ECO)/final_unfilled.def $(ECO)/final.v $(ECO)/final_slow.spef $(ECO)/final_fast.spef &: $(call stamp,eco_final,$(STAMPS)/eco_repair $(ECO)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
+	$(call run_stage,eco_final,BUILD=$(ECO) $(OPENROAD) flow/final.tcl)
+	@cat $(ECO)/reports/final_summary.txt
+
+.PHONY: eco_repair eco_final

@@ -1,0 +1,142 @@
+source flow/setup.tcl
+
+set eco $build/eco
+read_db $eco/routed.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+apply_routing_settings
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+free_scan_enable
+
+# The shift constraints take scan_en from the mean register arrival, which reads up to 50 ps later at the fast
+# corner with both corners in one session, so hold is repaired with scan_en 0.15 ns earlier, as in the release.
+set_input_delay {*}[at_mean_arrival clk] -min -0.15 [get_ports scan_en]
+
+# EXTRACTED TIMING
+read_corner_parasitics routed
+
+proc report_slack {channel stage} {
+  foreach corner $::corner_names {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $channel [format "%-8s %-5s %-6s worst slack %8.3f ns   total negative slack %10.3f ns" \
+        $stage $corner $check $worst $total]
+    }
+  }
+}
+set summary [open $eco/reports/repair_summary.txt w]
+report_slack $summary routed
+
+# START CELLS
+# Cells of the start database and those that the patch placed keep their masters and places. Repair may add
+# buffers and resize only cells that it adds itself.
+remove_fillers
+set kept {}
+foreach inst [$block getInsts] {
+  lappend kept $inst
+}
+set_dont_touch [lmap inst $kept { sta::db_inst_to_sta $inst }]
+
+# Each net's pins, for the nets to route again.
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set entry [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+
+# REPAIR
+# Slew and capacitance, then hold, then setup against the extracted corners, with the release's margins.
+set pins_before [net_pins]
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.04
+repair_timing -setup -setup_margin 0.25 -repair_tns 100
+
+# LEGALIZATION
+# Only the cells that repair added may move.
+set statuses {}
+foreach inst $kept {
+  dict set statuses $inst [$inst getPlacementStatus]
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# ROUTING
+# The nets whose pins changed are made again under their names, as in the ECO's routing, so that the incremental
+# global route takes them.
+set touched 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set type [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  incr touched
+}
+global_route -end_incremental -congestion_report_file $eco/reports/repair_congestion.rpt
+
+set route_options [list -output_drc $eco/reports/repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS
+# A diode needs a new route of its net, so each round of repair is followed by another detailed route.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_options
+}
+set antennas [check_antennas -report_file $eco/reports/repair_antennas.txt]
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+global_connect
+
+# EXIT CHECKS
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+set markers 0
+if {[file exists $eco/reports/repair_drc.rpt]} {
+  set markers [regexp -all -line {^violation type:} [exec cat $eco/reports/repair_drc.rpt]]
+}
+check_supplies
+check_macros
+
+# The final stage of the flow takes it from here: fill cells, the unfilled views and the extracted corners.
+write_db $eco/eco.odb
+
+puts $summary [format "cells added %d, nets routed again %d, DRC markers %d, antenna violations %d" \
+  [expr {[llength [$block getInsts]] - $cells_before}] $touched $markers $antennas]
+close $summary
+puts [exec cat $eco/reports/repair_summary.txt]
