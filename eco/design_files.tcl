@@ -1,7 +1,12 @@
 package require json
 
-set root [lindex $argv 0]
-set channel [open $root/design.json]
+# The copy's design.json names its files from the project's root.
+set channel [open [lindex $argv 0]/design.json]
 set files [dict get [json::json2dict [read $channel]] files]
 close $channel
-puts [join [lmap file $files { string cat $root/ $file }]]
+foreach file $files {
+  if {![file exists $file]} {
+    error "design file $file is missing"
+  }
+}
+puts [join $files]

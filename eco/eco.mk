@@ -24,7 +24,7 @@ $(ECO_SRC)/design.json: $(call stamp,eco_sources,$(ECO_SOURCE_FILES) $(ECO_PATCH
 # The frozen synthesis script on the patched copy, with the files in the order that the copy's design.json gives.
 ECO_SYNTH := $(ECO)/synth
 eco_synth: $(ECO_SYNTH)/synth.v
-$(ECO_SYNTH)/synth.v: $(call stamp,eco_synth,$(STAMPS)/eco_sources $(ECO_SRC)/design.json flow/synth.tcl flow/kit.tcl flow/abc_delay.script flow/remove_buffers.v,YOSYS)
+$(ECO_SYNTH)/synth.v: $(call stamp,eco_synth,$(STAMPS)/eco_sources $(ECO_SRC)/design.json eco/design_files.tcl flow/synth.tcl flow/kit.tcl flow/abc_delay.script flow/remove_buffers.v,YOSYS)
 	$(call run_stage,eco_synth,BUILD=$(ECO_SYNTH) RTL_FILES="$$(tclsh eco/design_files.tcl $(ECO_SRC))" $(YOSYS) -c flow/synth.tcl)
 
 .PHONY: eco_synth
@@ -87,3 +87,15 @@ $(ECO)/final_unfilled.odb $(ECO)/final_unfilled.def $(ECO)/final.v $(ECO)/final_
 	@cat $(ECO)/reports/final_summary.txt
 
 .PHONY: eco_repair eco_final
+
+# RECORD DATA PATHS
+# The worst setup path of each database, and the worst into the registered record data, which the marker must
+# leave as it was in the release.
+eco_timing: $(ECO)/reports/record_data_timing.txt
+$(ECO)/reports/record_data_timing.txt: $(call stamp,eco_timing,$(STAMPS)/final $(STAMPS)/eco_final $(BUILD)/final_unfilled.odb $(BUILD)/final_slow.spef $(ECO)/final_unfilled.odb $(ECO)/final_slow.spef eco/eco_timing.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	@rm -f $@
+	$(call run_stage,eco_timing_release,TIMING_LABEL=release TIMING_FOLDER=$(BUILD) TIMING_REPORT=$@ $(OPENROAD) eco/eco_timing.tcl)
+	$(call run_stage,eco_timing_eco,TIMING_LABEL=eco TIMING_FOLDER=$(ECO) TIMING_REPORT=$@ $(OPENROAD) eco/eco_timing.tcl)
+	@cat $@
+
+.PHONY: eco_timing

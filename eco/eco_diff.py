@@ -1,8 +1,3 @@
-"""Endpoint by endpoint comparison of the release netlist and the patched one, and the functional patch between them.
-
-usage: eco_diff.py LIBERTY OLD_DUMP NEW_DUMP OUT_FOLDER
-"""
-
 import collections
 import os
 import sys
@@ -91,7 +86,7 @@ def main():
     # ECO runs. Reused nets that ABC does not prove equal are copied instead.
     endpoint_nets = [new_points[key] for key in list(changed) + added if key in new_points]
     excluded = set()
-    for attempt in range(5):
+    for attempt in range(20):
         patch = eco.Patch(new, new_values, old, old_values, excluded)
         patch.build(endpoint_nets)
         claims = patch.claims()
@@ -106,7 +101,7 @@ def main():
             break
         excluded.update(failed)
     else:
-        sys.exit("reused nets still unproved after 5 rounds")
+        sys.exit("reused nets still unproved after 20 rounds")
 
     # DESCRIPTION
     masters = collections.Counter(new.netlist.insts[name].master for name in patch.copied)

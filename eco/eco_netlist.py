@@ -1,5 +1,3 @@
-"""Netlists dumped by eco/dump_netlist.tcl, the kit's cell functions and bit-parallel random simulation."""
-
 import hashlib
 import re
 import sys
@@ -208,23 +206,6 @@ class Model:
                 self.functions[(master, pin)] = eval(f"lambda {arguments}: {compile_function(text)}",
                                                      {"ONES": self.ones, "ZERO": self.zero})
 
-    # Start point of a net's driver: ('port', name), ('reg', flop), ('macro', inst/pin), ('clock', gate/pin)
-    def start_point(self, net):
-        driver = self.netlist.drivers.get(net)
-        if driver is None:
-            return ("undriven", net)
-        inst, pin = driver
-        if inst is None:
-            return ("port", pin)
-        kind = self.kind[inst]
-        if kind == "flop":
-            return ("reg", inst, pin)
-        if kind == "macro":
-            return ("macro", inst + "/" + pin)
-        if kind == "gate":
-            return ("clock", inst)
-        return None
-
     def endpoints(self):
         points = {}
         for name, inst in self.netlist.insts.items():
@@ -310,6 +291,11 @@ def simulate(model):
             else:
                 values[net] = start_words("clock:" + name, words)
 
+    # Undriven nets read 0.
+    for net in netlist.loads:
+        if net not in netlist.drivers:
+            values[net] = zero
+
     # LOGIC IN TOPOLOGICAL ORDER
     waiting = {}
     users = {}
@@ -324,12 +310,11 @@ def simulate(model):
             users.setdefault(net, []).append(name)
         if not missing:
             ready.append(name)
-    evaluated = 0
     while ready:
         name = ready.pop()
         inst = netlist.insts[name]
         cell = model.cells[inst.master]
-        arguments = [values.get(inst.pins[pin][1], zero) if inst.pins.get(pin, [None, None])[1] else zero
+        arguments = [values[inst.pins[pin][1]] if inst.pins.get(pin, [None, None])[1] else zero
                      for pin in cell.inputs]
         for pin, text in cell.outputs.items():
             net = inst.pins.get(pin, [None, None])[1]
@@ -340,73 +325,14 @@ def simulate(model):
                 waiting[user] -= 1
                 if waiting[user] == 0:
                     ready.append(user)
-        evaluated += 1
     stuck = [name for name, count in waiting.items() if count > 0]
     if stuck:
-        # Undriven inputs read 0; a loop stops the run.
-        undriven = [net for net in users if net not in netlist.drivers]
-        for net in undriven:
-            values[net] = zero
-        if len(undriven) == 0:
-            sys.exit(f"combinational loop through {len(stuck)} cells, first {stuck[:5]}")
-        return simulate_rest(model, values, words)
+        sys.exit(f"combinational loop through {len(stuck)} cells, first {stuck[:5]}")
     return values
-
-
-def simulate_rest(model, values, words):
-    # Second pass once undriven nets hold 0.
-    netlist = model.netlist
-    zero = np.zeros(words, dtype=np.uint64)
-    changed = True
-    while changed:
-        changed = False
-        for name, inst in netlist.insts.items():
-            if model.kind[name] != "comb":
-                continue
-            cell = model.cells[inst.master]
-            outputs = [inst.pins.get(pin, [None, None])[1] for pin in cell.outputs]
-            if all(net is None or net in values for net in outputs):
-                continue
-            inputs = [inst.pins.get(pin, [None, None])[1] for pin in cell.inputs]
-            if any(net is not None and net not in values for net in inputs):
-                continue
-            arguments = [values[net] if net is not None else zero for net in inputs]
-            for pin, net in zip(cell.outputs, outputs):
-                if net is not None:
-                    values[net] = model.functions[(inst.master, pin)](*arguments)
-            changed = True
-    return values
-
-
-def signature(value):
-    return value.tobytes()
 
 
 def is_constant(model, value):
     return not value.any() or not (~value).any()
-
-
-# FAN-IN CONES
-def cone_cells(model, nets):
-    """Combinational cells between the nets and their start points."""
-    netlist = model.netlist
-    seen = set()
-    cells = []
-    stack = [net for net in nets if net is not None]
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = netlist.drivers.get(net)
-        if driver is None or driver[0] is None or model.kind[driver[0]] != "comb":
-            continue
-        inst = netlist.insts[driver[0]]
-        cells.append(inst.name)
-        for direction, input_net in inst.pins.values():
-            if direction == "INPUT" and input_net is not None:
-                stack.append(input_net)
-    return cells
 
 
 # FORMAL CHECK

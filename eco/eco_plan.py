@@ -1,9 +1,3 @@
-"""The functional patch laid onto the start database: cells to copy, nets to reuse, endpoint pins to reconnect, clocks,
-scan chains and the cells left driving nothing.
-
-usage: eco_plan.py LIBERTY NEW_DUMP START_DUMP PATCH_DESCRIPTION CHAIN_SUMMARY CHAIN_ORDER OUT_FOLDER
-"""
-
 import collections
 import os
 import sys
@@ -111,7 +105,7 @@ def main():
     # Reused database nets are chosen nearest to the cells that use them, and each choice that rests on
     # simulation is proved by ABC; a refused one is copied in the next round.
     excluded = set()
-    for attempt in range(6):
+    for attempt in range(20):
         patch = eco.Patch(new, plan.new_values, start, plan.start_values, excluded)
         patch.build(list(reconnect.values()))
         for name in new.netlist.insts:
@@ -132,7 +126,7 @@ def main():
             break
         excluded.update(failed)
     else:
-        sys.exit("reused nets still unproved after 6 rounds")
+        sys.exit("reused nets still unproved after 20 rounds")
 
     edits = Edits(plan, patch, layout)
     edits.build(reconnect, removed, clock_changes)

@@ -15,7 +15,12 @@ free_scan_enable
 set_input_delay {*}[at_mean_arrival clk] -min -0.15 [get_ports scan_en]
 
 # EXTRACTED TIMING
-read_corner_parasitics routed
+# Placement estimates come first, so that every net that repair changes is estimated again from its new pins. Left
+# without them, a changed net has no wire at all in the resizer's view.
+estimate_parasitics -placement
+foreach corner $corner_names {
+  read_spef -corner $corner $eco/routed_$corner.spef
+}
 
 proc report_slack {channel stage} {
   foreach corner $::corner_names {
@@ -32,14 +37,16 @@ set summary [open $eco/reports/repair_summary.txt w]
 report_slack $summary routed
 
 # START CELLS
-# Cells of the start database and those that the patch placed keep their masters and places. Repair may add
-# buffers and resize only cells that it adds itself.
+# Cells of the start database and those that the patch placed keep their places. The resizer has no switch that
+# leaves given cells at their size without also refusing buffers in front of them, so a cell that repair widens
+# into its neighbour gets its master back afterwards.
 remove_fillers
 set kept {}
+set masters {}
 foreach inst [$block getInsts] {
   lappend kept $inst
+  dict set masters $inst [$inst getMaster]
 }
-set_dont_touch [lmap inst $kept { sta::db_inst_to_sta $inst }]
 
 # Each net's pins, for the nets to route again.
 proc net_pins {} {
@@ -55,13 +62,48 @@ proc net_pins {} {
 }
 
 # REPAIR
-# Slew and capacitance, then hold, then setup against the extracted corners, with the release's margins.
+# Slew and capacitance, then hold, then setup against the extracted corners, with the release's margins. Setup
+# repair removes no buffer, since every buffer of the start database stays.
 set pins_before [net_pins]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.04
-repair_timing -setup -setup_margin 0.25 -repair_tns 100
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+
+# RESIZED CELLS
+# A kept cell whose new master reaches into another kept cell takes its old master back.
+set rows {}
+foreach inst $kept {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set resized 0
+set restored 0
+foreach inst $kept {
+  set master [dict get $masters $inst]
+  if {[$inst getMaster] eq $master} {
+    continue
+  }
+  incr resized
+  set box [$inst getBBox]
+  set clear [expr {[$box xMax] <= [[$block getCoreArea] xMax]}]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {$other ne $inst && $left < [$box xMax] && [$box xMin] < $right} {
+      set clear 0
+      break
+    }
+  }
+  if {!$clear} {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "resized kept cells: $resized, of which $restored took their old master back"
 
 # LEGALIZATION
 # Only the cells that repair added may move.

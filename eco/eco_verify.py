@@ -1,9 +1,3 @@
-"""The patched database against the patched netlist: every endpoint equal in simulation, and each endpoint that the
-patch changed or added proved equal by ABC. Scan outputs are left out, since the chains exist only in the database.
-
-usage: eco_verify.py LIBERTY NEW_DUMP PATCHED_DUMP PATCH_DESCRIPTION OUT_FOLDER
-"""
-
 import os
 import sys
 
