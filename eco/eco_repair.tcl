@@ -3,6 +3,12 @@ source flow/setup.tcl
 set eco $build/eco
 read_db $eco/routed.odb
 read_libraries
+
+# Fill cells make way for repair, and the incremental global route must see every later edit. Both come ahead of
+# the first timing update, since a netlist edit after it leaves the parasitics inconsistent (EST-0104).
+remove_fillers
+global_route -start_incremental
+
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 apply_routing_settings
@@ -40,7 +46,6 @@ report_slack $summary routed
 # Cells of the start database and those that the patch placed keep their places. The resizer has no switch that
 # leaves given cells at their size without also refusing buffers in front of them, so a cell that repair widens
 # into its neighbour gets its master back afterwards.
-remove_fillers
 set kept {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -66,7 +71,6 @@ proc net_pins {} {
 # repair removes no buffer, since every buffer of the start database stays.
 set pins_before [net_pins]
 set cells_before [llength [$block getInsts]]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.04
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
