@@ -2,7 +2,7 @@ set -u
 
 report=$CHECK_REPORTS/path_report.txt
 built=${PATH_REPORT:?}
-committed=${COMMITTED_PATH_REPORT:-doc/path_report.rst}
+committed=${COMMITTED_PATH_REPORT:?}
 mkdir -p "$(dirname "$report")"
 
 # BUILT AGAINST COMMITTED

@@ -20,7 +20,7 @@ foreach tool {iverilog vvp timeout} {
 }
 
 # SOURCES
-set design_file [open design.json]
+set design_file [open $::env(DESIGN_JSON)]
 set design [json::json2dict [read $design_file]]
 close $design_file
 set top [dict get $design top]
@@ -56,12 +56,13 @@ set rewrites {
 }
 set compile_files {}
 set applied {}
+set rewritten {}
 foreach path $rtl_files {
   set channel [open $path]
   set text [read $channel]
   close $channel
   foreach {target original replacement} $rewrites {
-    if {$target ne $path} {
+    if {$target ne $path && ![string match */$target $path]} {
       continue
     }
     set count [expr {([string length $text] - [string length [string map [list $original ""] $text]]) / [string length $original]}]
@@ -70,12 +71,19 @@ foreach path $rtl_files {
     }
     set text [string map [list $original $replacement] $text]
     lappend applied "$path: $count x \"$original\""
+    dict incr rewritten $target
   }
   set copy $work/[file tail $path]
   set channel [open $copy w]
   puts -nonewline $channel $text
   close $channel
   lappend compile_files $copy
+}
+
+foreach {target original replacement} $rewrites {
+  if {![dict exists $rewritten $target]} {
+    fail "no source file of $::env(DESIGN_JSON) is $target, which the Icarus rewrites need"
+  }
 }
 
 # COMPILE
@@ -105,7 +113,7 @@ close $channel
 set verdict [lsearch -inline -regexp $lines {^RESET_X (PASS|FAIL)}]
 
 set channel [open $report_file w]
-puts $channel "Four-state reset simulation of $top (Icarus, RTL with the kit's SRAM and clock gate models)"
+puts $channel "Four-state reset simulation of $top from $::env(DESIGN_JSON) (Icarus, RTL with the kit's SRAM and clock gate models)"
 puts $channel ""
 puts $channel "Icarus rewrites of the RTL copies:"
 foreach line $applied {

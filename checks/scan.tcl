@@ -30,7 +30,7 @@ foreach tool {yosys iverilog vvp timeout} {
   }
 }
 
-set design_file [open design.json]
+set design_file [open $::env(DESIGN_JSON)]
 set top [dict get [json::json2dict [read $design_file]] top]
 close $design_file
 

@@ -29,7 +29,7 @@ def read_text(path, lines):
 def main():
     lines = []
     gds = os.environ.get("STRAPS_GDS", os.path.join(os.environ["BUILD"], "final.gds"))
-    top = json.loads(read_text("design.json", lines))["top"]
+    top = json.loads(read_text(os.environ["DESIGN_JSON"], lines))["top"]
 
     # RULE FROM THE KIT
     rules = json.loads(read_text(os.path.join(DECK, "rule_decks", "sg13g2_tech_default.json"), lines))["drc_rules"]

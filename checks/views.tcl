@@ -302,7 +302,7 @@ if {[lsort [dict keys $totals]] ne [lsort [dict keys $lef_bits]]} {
   fail "the antenna figures cover [dict size $totals] pins, the LEF has [dict size $lef_bits] signal pins"
 }
 
-set committed_lef_file views/hog_detector.lef
+set committed_lef_file $::env(COMMITTED_VIEWS)/hog_detector.lef
 foreach path [list $lef_file $committed_lef_file] {
   set given_figures [lef_antenna $path]
   set count 0

@@ -107,9 +107,9 @@ reason = "the wrapper holds only the kit's clock gate cell, whose clock pin is a
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/hog_detector.lef"
+committed = "views/release_1_1/hog_detector.lef"
 built = "build/views/hog_detector.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_1_1/*.lib"
 built = "build/views/*.lib"

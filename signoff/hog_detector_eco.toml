@@ -46,6 +46,11 @@ from = ["ring_enable", "table_request", "status_core_ready", "status_idle", "tab
 reason = "two-flop synchronizers: the enable level and the table request toggle into clk; core ready, idle, the acknowledge toggle, the Gray-coded queue fill level, the sticky errors and the queue flags into ring_clk, each a level that moves at most one bit at a time"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_level_marker.u_marker_sync.d"]
+reason = "two-flop synchronizer: CONTROL level_marker into clk, a static level that the core latches only at an accepted start of level"
+
+[[crossing]]
 scheme = "qualified"
 from = ["held_geometry_width", "held_geometry_height", "held_threshold"]
 reason = "the ring stop refuses configuration writes while enable is 1, and the core copies the held registers through a clock gate that opens only after the synchronized enable rises"
@@ -106,11 +111,30 @@ load_ff = 10
 module = "hog_clock_gate"
 reason = "the wrapper holds only the kit's clock gate cell, whose clock pin is a clock net"
 
+# START DATABASE
+# The ECO is a change to the release 1.1 database before fill, which make rebuilds from the frozen sources.
+[frozen]
+start = "build/final_unfilled.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "clock_tree: the new flops of the patch join the existing tree at their units' clock gates, or at a new gate where the patched RTL gates them; placement: start cells that the patch leaves without a load are removed"
+
+# ECO SIZE
+# Both bounds are placeholders of 0 until the patch's synthesized size gives them, so goals fails until then.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 # HAND-OFF VIEWS
+# Release 1.2 is handed over, so its views take views/, and release 1.1 keeps its own under views/release_1_1.
 [[rebuilt]]
 committed = "views/hog_detector.lef"
-built = "build/views/hog_detector.lef"
+built = "build/eco/views/hog_detector.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/views/*.lib"
+built = "build/eco/views/*.lib"
