@@ -120,7 +120,8 @@ except = []
 reason = "clock_tree: the new flops of the patch join the existing tree at their units' clock gates, or at a new gate where the patched RTL gates them; placement: start cells that the patch leaves without a load are removed"
 
 # ECO SIZE
-# Both bounds are placeholders of 0 until the patch's synthesized size gives them, so goals fails until then.
+# Both bounds are placeholders of 0 until the patch's synthesized size gives them, so goals fails until then. Note
+# that nets_rerouted counts the new metal fill as one net.
 [[goal]]
 figure = "cells_added"
 max = 0

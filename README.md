@@ -37,7 +37,7 @@ Two items stand in signoff/pending with a `tool:` reason, and sign-off passes wi
 | hand-off views | usable by the chip as delivered | trial top level routed from the LEF alone, 0 violations, 122 of 122 pins; Liberty 2.6 to 7.4 ps pessimistic over the stated transitions, never optimistic | R09 |
 | own checks | all pass | 9 of 9: reset X, scan shift through all 8 chains, clock layout, TM2.bR straps, broadcast and shift paths, timing with fill as ground, hand-off views, trial top level, path report | R09 |
 
-R09 is run 09, the `make signoff` of release 1.1 (commit ca948ac) in a fresh clone, with the release run on the same layout (runs/09_release_1_1.rst). Slack is sign-off's, on its own extraction with 5% OCV, which leaves the fill out. The worst paths behind each figure are in runs/08_release.rst and doc/path_report.rst, and they are unchanged in release 1.1.
+R09 is run 09, the `make signoff` of release 1.1 (commit ca948ac) in a fresh clone, with the release run on the same layout (runs/09_release_1_1.rst). Slack is sign-off's, on its own extraction with 5% OCV, which leaves the fill out. The worst paths behind each figure are in runs/08_release.rst and views/release_1_1/hog_detector_path_report.rst, and they are unchanged in release 1.1.
 
 RTL freeze: the RTL is frozen at commit 9c972f3 and unchanged since 67ad79b. Its scan netlist has 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal), fixed since then and held by the locked outline goal. The locked `cells` figure (64,000) is a ceiling at twice the planned count, and the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells.
 
@@ -48,7 +48,7 @@ Closed:
 - constraints for the `func` and `shift` modes (constraints/)
 - the flow from synthesis to GDS (flow/): scan stitching in 8 chains, balanced clock trees, global and detailed routing, a scripted ECO on the routed database, metal fill in the final database and streaming; each stage reruns only when its inputs' content changes
 - hand-off views (`make views`, views/): a LEF whose obstructions leave each pin reachable, shown by a trial top level, with antenna data on every signal pin; Liberty views that state their input transition range and are never optimistic over it
-- the path report (doc/path_report.rst), written by `make signoff` from the run it has just signed off
+- the path report (views/release_1_1/hog_detector_path_report.rst for release 1.1), written by `make signoff` from the run it has just signed off
 - the fill's effect on timing, bounded with the fill extracted as ground and repaired by keeping fill away from the nets that it would slow past their margin
 - the kit's fill rules, shown to be in its DRC deck (`make kit_probe`)
 - the whole sign-off run in both modes with the density rules, and the project's own checks (checks/)
@@ -73,7 +73,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants), the flow through placement with the floorplan check, and the early sign-off |
+| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the ECO's patched sources, the flow through placement with the floorplan check, and the early sign-off |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make cases` | regenerates tests/cases from the model and self-checks the model |
 | `make place` | synthesis to placement in `build/` |
@@ -81,7 +81,8 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF with the antenna data of every signal pin, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
-| `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds, and the built path report to doc/path_report.rst |
+| `make update_views` | copies the built LEF, Liberty files and path report of release 1.1 to views/release_1_1/, where sign-off holds them equal to the ones it builds |
+| `make update_eco_views` | copies the ECO's built LEF and Liberty files to views/ and its path report to doc/path_report.rst, as release 1.2 |
 | `make trial_top` | a trial top level from the hand-off LEF alone (or `TRIAL_TOP_LEF`): the block as a macro with a port in front of each signal pin, routed by OpenROAD |
 | `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, broadcast and shift paths, timing with the fill as ground, hand-off views, trial top level, path report |
 | `make fill_timing` | the worst setup and hold paths of each mode and corner with the metal fill extracted as ground, beside those without fill, in build/reports/ |
@@ -89,7 +90,9 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make kit_probe` | runs the kit's DRC rules on small cases of TM2.bR and the fill rules and lists the markers of each |
 | `make path_report` | writes build/views/hog_detector_path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the signed-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
-| `make signoff` | the flow to GDS, the views, the trial top level and the fill timing, the whole sign-off run, the sign-off parasitics and the path report into `build/views/`, and the own checks; it takes about two hours |
+| `make eco_layout` | the ECO's stages after its unfilled database, in `build/eco/`: fill keep-out from the ECO's own critical nets, fill, the filled database and GDS, the shift summary, the picture, the views, the trial top level and the fill timing |
+| `make eco_checks` | the own checks on the ECO's files and sign-off run, with the worst setup path into the record data held within 10 ps of release 1.1's (`check_record_path`); `make eco_check_NAME` runs one |
+| `make signoff` | the flows of release 1.1 and the ECO to GDS with their views, trial top levels and fill timing, both sign-off runs side by side (`build/signoff/hog_detector` and `build/signoff/hog_detector_eco`), their sign-off parasitics and path reports, and both sets of own checks |
 | `signoff run signoff/hog_detector.toml --release` | sign-off at the release bars on a built layout |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
@@ -104,8 +107,9 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | tests/cases/ | generated test levels, tables and expected records |
 | constraints/ | one SDC per mode |
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage |
+| eco/ | the level-end marker ECO on release 1.1: its patches and make rules |
 | checks/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
-| views/ | the generated LEF and Liberty views for chip integration |
+| views/ | the generated LEF and Liberty views for chip integration, release 1.1's in views/release_1_1/ with its path report |
 | doc/ | specification, interface, verification, design review, integration notes and the path report |
 | runs/ | the run table, the records of runs that decided something, and the sign-off figures |
