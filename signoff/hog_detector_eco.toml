@@ -120,15 +120,17 @@ except = []
 reason = "clock_tree: the new flops of the patch join the existing tree at their units' clock gates, or at a new gate where the patched RTL gates them; placement: start cells that the patch leaves without a load are removed"
 
 # ECO SIZE
-# Both bounds are placeholders of 0 until the patch's synthesized size gives them, so goals fails until then. Note
-# that nets_rerouted counts the new metal fill as one net.
+# Set from the patch plan before the ECO's first routed run: 530 cells copied from the patched synthesis (509 logic
+# cells and 21 scan flops) on 1,055 rewired endpoint pins, 530 new nets and 399 start nets that gain or lose pins.
+# The bounds leave about 30% for repair buffers and for neighbours that the router rips up. Note that nets_rerouted
+# also counts the new metal fill as one net.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 700
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 1200
 
 # HAND-OFF VIEWS
 # Release 1.2 is handed over, so its views take views/, and release 1.1 keeps its own under views/release_1_1.
