@@ -1,59 +1,42 @@
 # ECO DOWNSTREAM STAGES
 # The ECO stages end in the unfilled database, its DEF and netlist, and its extraction under $(ECO), the files that
 # the final stage writes for release 1.1. From there the frozen scripts run unchanged with BUILD=$(ECO), and every
-# stage below reruns only when the content of its inputs changes. Stamps and logs stay under $(ECO).
-ECO_STAMPS := $(ECO)/stamps
+# stage below reruns only when the content of its inputs changes.
 ECO_SIGNOFF_CONFIG := signoff/hog_detector_eco.toml
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/hog_detector_eco
 
-define eco_stamp_rule
-$(ECO_STAMPS)/$(1): $(2) FORCE
-	+@flow/stamp.sh $$@ $(foreach name,$(STAMP_SETTINGS) $(3),'$(name)=$($(name))') -- $(2)
-endef
-eco_stamp = $(eval $(call eco_stamp_rule,$(1),$(2),$(3)))$(ECO_STAMPS)/$(1)
-
-define eco_stage
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@echo "eco $(1): $(ECO)/logs/$(1).log"
-	@start=$$(date +%s); \
-	if ! env BUILD=$(ECO) $(2) > $(ECO)/logs/$(1).log 2>&1; then tail -n 30 $(ECO)/logs/$(1).log; exit 1; fi; \
-	echo "eco $(1): done in $$(( $$(date +%s) - start )) s"
-endef
-
-ECO_UNFILLED := $(ECO)/final_unfilled.odb $(ECO)/final_unfilled.def $(ECO)/final.v $(ECO)/final_slow.spef $(ECO)/final_fast.spef
-
 # METAL FILL
 # The keep-out comes from the ECO's own critical nets and wires, never from release 1.1's list.
-$(ECO)/fill_keepout.txt: $(call eco_stamp,fill_keepout,$(ECO)/final_unfilled.odb $(ECO)/final_slow.spef flow/fill_keepout.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
-	$(call eco_stage,fill_keepout,$(OPENROAD) flow/fill_keepout.tcl)
+$(ECO)/fill_keepout.txt: $(call stamp,eco_fill_keepout,$(ECO)/final_unfilled.odb $(ECO)/final_slow.spef flow/fill_keepout.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,eco_fill_keepout,BUILD=$(ECO) $(OPENROAD) flow/fill_keepout.tcl)
 
-$(ECO)/final_unfilled.gds: $(call eco_stamp,gds,$(ECO)/final_unfilled.def flow/gds.py,PYTHON)
-	$(call eco_stage,gds,$(PYTHON) flow/gds.py $(ECO)/final_unfilled.def $@)
+$(ECO)/final_unfilled.gds: $(call stamp,eco_gds,$(ECO)/final_unfilled.def flow/gds.py,PYTHON)
+	$(call run_stage,eco_gds,BUILD=$(ECO) $(PYTHON) flow/gds.py $(ECO)/final_unfilled.def $@)
 
-$(ECO)/metal_fill.txt $(ECO)/front_fill.gds &: $(call eco_stamp,fill,$(ECO)/final_unfilled.gds $(ECO)/fill_keepout.txt flow/fill.py,PYTHON FILL_THREADS)
-	$(call eco_stage,fill,FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(ECO)/final_unfilled.gds $(ECO)/fill_keepout.txt $(ECO)/metal_fill.txt $(ECO)/front_fill.gds)
+$(ECO)/metal_fill.txt $(ECO)/front_fill.gds &: $(call stamp,eco_fill,$(ECO)/final_unfilled.gds $(ECO)/fill_keepout.txt flow/fill.py,PYTHON FILL_THREADS)
+	$(call run_stage,eco_fill,BUILD=$(ECO) FILL_THREADS=$(FILL_THREADS) $(PYTHON) flow/fill.py $(ECO)/final_unfilled.gds $(ECO)/fill_keepout.txt $(ECO)/metal_fill.txt $(ECO)/front_fill.gds)
 
-$(ECO)/final.odb $(ECO)/final.def &: $(call eco_stamp,fill_database,$(ECO)/final_unfilled.odb $(ECO)/metal_fill.txt flow/metal_fill.tcl $(KIT_SETTINGS),OPENROAD)
-	$(call eco_stage,fill_database,$(OPENROAD) flow/metal_fill.tcl)
+$(ECO)/final.odb $(ECO)/final.def &: $(call stamp,eco_fill_database,$(ECO)/final_unfilled.odb $(ECO)/metal_fill.txt flow/metal_fill.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_fill_database,BUILD=$(ECO) $(OPENROAD) flow/metal_fill.tcl)
 
-$(ECO)/final.gds: $(call eco_stamp,filled_gds,$(ECO)/final.def $(ECO)/front_fill.gds flow/gds.py,PYTHON)
-	$(call eco_stage,filled_gds,$(PYTHON) flow/gds.py $(ECO)/final.def $@ $(ECO)/front_fill.gds)
+$(ECO)/final.gds: $(call stamp,eco_filled_gds,$(ECO)/final.def $(ECO)/front_fill.gds flow/gds.py,PYTHON)
+	$(call run_stage,eco_filled_gds,BUILD=$(ECO) $(PYTHON) flow/gds.py $(ECO)/final.def $@ $(ECO)/front_fill.gds)
 
 # SHIFT SUMMARY AND PICTURE
-$(ECO)/reports/final_shift_summary.txt: $(call eco_stamp,final_shift,$(ECO)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
-	$(call eco_stage,final_shift,MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
+$(ECO)/reports/final_shift_summary.txt: $(call stamp,eco_final_shift,$(ECO)/final.odb flow/report_mode.tcl $(KIT_SETTINGS) constraints/shift.sdc,OPENROAD)
+	$(call run_stage,eco_final_shift,BUILD=$(ECO) MODE=shift STAGE=final $(OPENROAD) flow/report_mode.tcl)
 
-$(ECO)/reports/routed.png: $(call eco_stamp,picture_routed,$(ECO)/final_unfilled.gds flow/picture.py,PYTHON)
-	$(call eco_stage,picture_routed,$(PYTHON) flow/picture.py $(ECO)/final_unfilled.gds $@)
+$(ECO)/reports/routed.png: $(call stamp,eco_picture_routed,$(ECO)/final_unfilled.gds flow/picture.py,PYTHON)
+	$(call run_stage,eco_picture_routed,BUILD=$(ECO) $(PYTHON) flow/picture.py $(ECO)/final_unfilled.gds $@)
 
 # FILL TIMING
-$(ECO)/fill_grounded_slow.spef $(ECO)/fill_grounded_fast.spef &: $(call eco_stamp,fill_grounded,$(ECO)/final.odb flow/fill_grounded.tcl $(KIT_SETTINGS),OPENROAD)
-	$(call eco_stage,fill_grounded,$(OPENROAD) flow/fill_grounded.tcl)
+$(ECO)/fill_grounded_slow.spef $(ECO)/fill_grounded_fast.spef &: $(call stamp,eco_fill_grounded,$(ECO)/final.odb flow/fill_grounded.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_fill_grounded,BUILD=$(ECO) $(OPENROAD) flow/fill_grounded.tcl)
 
 # Arguments: parasitics name, mode, corner, SPEF
 define eco_fill_timing_rule
-$(ECO)/reports/fill_$(1)_$(2)_$(3).txt: $$(call eco_stamp,fill_$(1)_$(2)_$(3),$(4) $(ECO)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(KIT_SETTINGS) constraints/$(2).sdc,OPENROAD)
-	$$(call eco_stage,fill_$(1)_$(2)_$(3),MODE=$(2) CORNER=$(3) PARASITICS=$(4) PARASITICS_NAME=fill_$(1) $$(OPENROAD) flow/worst_paths.tcl)
+$(ECO)/reports/fill_$(1)_$(2)_$(3).txt: $$(call stamp,eco_fill_$(1)_$(2)_$(3),$(4) $(ECO)/final.odb flow/worst_paths.tcl flow/path_groups.tcl $(KIT_SETTINGS) constraints/$(2).sdc,OPENROAD)
+	$$(call run_stage,eco_fill_$(1)_$(2)_$(3),BUILD=$(ECO) MODE=$(2) CORNER=$(3) PARASITICS=$(4) PARASITICS_NAME=fill_$(1) $$(OPENROAD) flow/worst_paths.tcl)
 endef
 ECO_FILL_TIMING :=
 $(foreach mode,func shift,$(foreach corner,slow fast, \
@@ -68,35 +51,35 @@ ECO_VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/hog_detector_$(mod
 ECO_VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/hog_detector_$(mode).sdc)
 ECO_PATH_REPORT := $(ECO_VIEWS)/hog_detector_path_report.rst
 
-$(ECO_VIEWS)/hog_detector.gds: $(call eco_stamp,view_gds,$(ECO)/final.gds)
+$(ECO_VIEWS)/hog_detector.gds: $(call stamp,eco_view_gds,$(ECO)/final.gds)
 	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO)/final.gds $@
 
-$(ECO_VIEW_WORK)/hog_detector_access.lef $(ECO_VIEWS)/hog_detector.v $(ECO_VIEWS)/hog_detector_power.v &: $(call eco_stamp,view_abstract,$(ECO)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
+$(ECO_VIEW_WORK)/hog_detector_access.lef $(ECO_VIEWS)/hog_detector.v $(ECO_VIEWS)/hog_detector_power.v &: $(call stamp,eco_view_abstract,$(ECO)/final.odb flow/view_abstract.tcl $(KIT_SETTINGS),OPENROAD)
 	@mkdir -p $(ECO_VIEWS)
-	$(call eco_stage,view_abstract,$(OPENROAD) flow/view_abstract.tcl)
+	$(call run_stage,eco_view_abstract,BUILD=$(ECO) $(OPENROAD) flow/view_abstract.tcl)
 
-$(ECO_VIEWS)/hog_detector.lef: $(call eco_stamp,view_antenna,$(ECO_VIEW_WORK)/hog_detector_access.lef $(ECO)/final.odb flow/view_antenna.tcl flow/antenna_areas.tcl $(KIT_SETTINGS),OPENROAD)
-	$(call eco_stage,view_antenna,ABSTRACT_LEF=$(ECO_VIEW_WORK)/hog_detector_access.lef $(OPENROAD) flow/view_antenna.tcl)
+$(ECO_VIEWS)/hog_detector.lef: $(call stamp,eco_view_antenna,$(ECO_VIEW_WORK)/hog_detector_access.lef $(ECO)/final.odb flow/view_antenna.tcl flow/antenna_areas.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_view_antenna,BUILD=$(ECO) ABSTRACT_LEF=$(ECO_VIEW_WORK)/hog_detector_access.lef $(OPENROAD) flow/view_antenna.tcl)
 
-$(ECO_VIEW_WORK)/final_slow.spef $(ECO_VIEW_WORK)/final_fast.spef &: $(call eco_stamp,view_extract,$(ECO)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
-	$(call eco_stage,view_extract,$(OPENROAD) flow/view_extract.tcl)
+$(ECO_VIEW_WORK)/final_slow.spef $(ECO_VIEW_WORK)/final_fast.spef &: $(call stamp,eco_view_extract,$(ECO)/final.odb flow/view_extract.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_view_extract,BUILD=$(ECO) $(OPENROAD) flow/view_extract.tcl)
 
-$(ECO_VIEW_WORK)/range_slow.tcl: $(call eco_stamp,view_range_slow,$(ECO_VIEW_WORK)/final_slow.spef $(ECO)/final.odb flow/view_range.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
-	$(call eco_stage,view_range_slow,CORNER=slow SPEF=$(ECO_VIEW_WORK)/final_slow.spef $(OPENROAD) flow/view_range.tcl)
-$(ECO_VIEW_WORK)/range_fast.tcl: $(call eco_stamp,view_range_fast,$(ECO_VIEW_WORK)/final_fast.spef $(ECO)/final.odb flow/view_range.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
-	$(call eco_stage,view_range_fast,CORNER=fast SPEF=$(ECO_VIEW_WORK)/final_fast.spef $(OPENROAD) flow/view_range.tcl)
+$(ECO_VIEW_WORK)/range_slow.tcl: $(call stamp,eco_view_range_slow,$(ECO_VIEW_WORK)/final_slow.spef $(ECO)/final.odb flow/view_range.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,eco_view_range_slow,BUILD=$(ECO) CORNER=slow SPEF=$(ECO_VIEW_WORK)/final_slow.spef $(OPENROAD) flow/view_range.tcl)
+$(ECO_VIEW_WORK)/range_fast.tcl: $(call stamp,eco_view_range_fast,$(ECO_VIEW_WORK)/final_fast.spef $(ECO)/final.odb flow/view_range.tcl $(KIT_SETTINGS) constraints/func.sdc,OPENROAD)
+	$(call run_stage,eco_view_range_fast,BUILD=$(ECO) CORNER=fast SPEF=$(ECO_VIEW_WORK)/final_fast.spef $(OPENROAD) flow/view_range.tcl)
 
 # Arguments: mode, corner, corner name
 define eco_view_liberty_rule
-$(ECO_VIEWS)/hog_detector_$(1)_$(3).lib: $$(call eco_stamp,view_liberty_$(1)_$(2),$(ECO_VIEW_WORK)/final_$(2).spef $(ECO_VIEW_WORK)/range_$(2).tcl $(ECO)/final.odb flow/view_liberty.tcl $(KIT_SETTINGS) constraints/view_$(1).sdc,OPENROAD)
-	$$(call eco_stage,view_liberty_$(1)_$(2),MODE=$(1) CORNER=$(2) SPEF=$(ECO_VIEW_WORK)/final_$(2).spef $$(OPENROAD) flow/view_liberty.tcl)
+$(ECO_VIEWS)/hog_detector_$(1)_$(3).lib: $$(call stamp,eco_view_liberty_$(1)_$(2),$(ECO_VIEW_WORK)/final_$(2).spef $(ECO_VIEW_WORK)/range_$(2).tcl $(ECO)/final.odb flow/view_liberty.tcl $(KIT_SETTINGS) constraints/view_$(1).sdc,OPENROAD)
+	$$(call run_stage,eco_view_liberty_$(1)_$(2),BUILD=$(ECO) MODE=$(1) CORNER=$(2) SPEF=$(ECO_VIEW_WORK)/final_$(2).spef $$(OPENROAD) flow/view_liberty.tcl)
 endef
 $(foreach mode,$(VIEW_MODES), \
   $(eval $(call eco_view_liberty_rule,$(mode),slow,slow_1p08V_125C)) \
   $(eval $(call eco_view_liberty_rule,$(mode),fast,fast_1p32V_m40C)))
 
-$(ECO_VIEWS)/hog_detector_%.sdc: $(call eco_stamp,view_sdc,$(foreach mode,$(VIEW_MODES),constraints/view_$(mode).sdc))
+$(ECO_VIEWS)/hog_detector_%.sdc: $(call stamp,eco_view_sdc,$(foreach mode,$(VIEW_MODES),constraints/view_$(mode).sdc))
 	@mkdir -p $(ECO_VIEWS)
 	cp constraints/view_$*.sdc $@
 
@@ -112,7 +95,7 @@ eco_views_spef:
 
 eco_path_report: $(ECO)/final.odb $(ECO_SIGNOFF_OUT)/report.json
 	@mkdir -p $(ECO_VIEWS)
-	$(call eco_stage,path_report,SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) PATH_REPORT=$(ECO_PATH_REPORT) $(OPENROAD) flow/path_report.tcl)
+	$(call run_stage,eco_path_report,BUILD=$(ECO) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) PATH_REPORT=$(ECO_PATH_REPORT) $(OPENROAD) flow/path_report.tcl)
 
 # Release 1.2 is the one handed over, so its views take views/ and doc/path_report.rst.
 update_eco_views: $(ECO_VIEWS)/hog_detector.lef $(ECO_VIEW_LIBERTY)
@@ -120,8 +103,8 @@ update_eco_views: $(ECO_VIEWS)/hog_detector.lef $(ECO_VIEW_LIBERTY)
 	cp $(ECO_PATH_REPORT) doc/path_report.rst
 
 # TRIAL TOP LEVEL
-$(ECO)/trial_top/result.txt: $(call eco_stamp,trial_top,$(ECO_VIEWS)/hog_detector.lef flow/trial_top.tcl $(KIT_SETTINGS),OPENROAD)
-	$(call eco_stage,trial_top,TRIAL_TOP_LEF=$(ECO_VIEWS)/hog_detector.lef $(OPENROAD) flow/trial_top.tcl)
+$(ECO)/trial_top/result.txt: $(call stamp,eco_trial_top,$(ECO_VIEWS)/hog_detector.lef flow/trial_top.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_trial_top,BUILD=$(ECO) TRIAL_TOP_LEF=$(ECO_VIEWS)/hog_detector.lef $(OPENROAD) flow/trial_top.tcl)
 
 eco_gds: $(ECO)/final.gds
 eco_fill_timing: $(ECO_FILL_TIMING)
