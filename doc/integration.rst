@@ -6,7 +6,7 @@ The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 f
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the final database of the signed-off flow. ``make signoff`` builds them ahead of the sign-off run, which holds the committed LEF and Liberty files in ``views/`` equal to the ones just built.
+``make views`` writes every view into ``build/views/`` from the final database of the signed-off flow. ``make signoff`` builds them ahead of the sign-off run, which holds the committed LEF and Liberty files equal to the ones just built. Release 1.2, the level-end marker ECO, is the release handed over: its views are built into ``build/eco/views/`` by the same scripts (``make eco_views``) and committed in ``views/`` with its path report in doc/path_report.rst. Release 1.1 keeps its committed views and path report in ``views/release_1_1/``, and ``make views`` still builds them.
 
 .. list-table::
    :header-rows: 1

@@ -117,6 +117,8 @@ Own checks
 
 Sign-off judges the bench, the netlists and the layout. We add nine checks of our own for what it does not measure, or for what its tools leave out, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
 
+The same nine checks run a second time on the level-end marker ECO (``make eco_checks``): on its files under ``build/eco``, its patched sources (``build/eco/src/design.json``), its own sign-off run (``build/signoff/hog_detector_eco``) and the committed views of release 1.2, with reports under ``build/eco/reports/checks``. A tenth check belongs to that set alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 54 30
@@ -149,8 +151,11 @@ Sign-off judges the bench, the netlists and the layout. We add nine checks of ou
      - The trial top level of ``make trial_top``, built from the LEF under test (``TRIAL_TOP_LEF``, by default ``build/views/hog_detector.lef``) as it is now: the detailed router finished with 0 violations, the trial has one net for each signal pin of the LEF, the wires of every net join its port to its block pin, and every wire keeps its layer's minimum spacing from the block's obstruction.
      - the release 1.0 LEF (122 wires abut the obstruction), a database with one net's wire removed and another's ended 1 um short of its pin, a result built from another LEF, a recorded count of 3 violations, and a stopped router
    * - ``check_path_report``
-     - The path report that ``make signoff`` writes from the run it has just signed off (``build/views/hog_detector_path_report.rst``) equals the committed doc/path_report.rst. flow/path_report.tcl writes no report from a run whose verdict is not PASS.
+     - The path report that ``make signoff`` writes from the run it has just signed off (``build/views/hog_detector_path_report.rst``) equals the committed one, views/release_1_1/hog_detector_path_report.rst for release 1.1 and doc/path_report.rst for release 1.2. flow/path_report.tcl writes no report from a run whose verdict is not PASS.
      - the release 1.0 report, which named another run and another extraction file
+   * - ``check_record_path`` (ECO only)
+     - The worst setup path into the registered record data (``record_data``) of the ECO, at the slow corner in ``func`` mode, keeps its slack within 10 ps of release 1.1's. Each layout is timed on its final database with the parasitics of its own sign-off run, and every ``record_data`` register of release 1.1 must be found in the ECO.
+     - the release 1.1 database with one inverter of that path (``_35816_``) made a size smaller: 112.1 ps below release 1.1's +0.342 ns
 
 In ``check_views`` both sides take the same edge at each pin and leave out the port driver's own delay, which is the chip's. The integration notes give the range, how the views are built over it and the figures.
 
