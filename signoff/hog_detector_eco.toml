@@ -116,8 +116,9 @@ reason = "the wrapper holds only the kit's clock gate cell, whose clock pin is a
 [frozen]
 start = "build/final_unfilled.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "clock_tree: the new flops of the patch join the existing tree at their units' clock gates, or at a new gate where the patched RTL gates them; placement: start cells that the patch leaves without a load are removed"
+# eco_* are the cells that the patch adds, named so by its plan. Its new flops join the existing tree.
+except = ["eco_*"]
+reason = "clock_tree: the new flops of the patch (eco_*) join the existing tree at their units' clock gates, or at a new gate where the patched RTL gates them"
 
 # ECO SIZE
 # Set from the patch plan before the ECO's first routed run: 530 cells copied from the patched synthesis (509 logic
