@@ -407,3 +407,4 @@ $(BUILD)/reports/worst_paths_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.jso
 
 # The level-end marker ECO on the release 1.1 database
 include eco/eco.mk
+include eco/signoff.mk

@@ -19,5 +19,3 @@ $(ECO_SRC)/design.json: $(call stamp,eco_sources,$(ECO_SOURCE_FILES) $(ECO_PATCH
 	done
 
 .PHONY: eco_sources
-
-include eco/signoff.mk
