@@ -210,17 +210,19 @@ mutants:
 early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# The ECO's function checks run on the patched copy of the sources. Its flow starts from the routed release 1.1
-# database, so the flow through placement is that of the frozen design.
+# The ECO's function checks run on the patched copy of the sources, after the check that its cases patch is what the
+# patched model writes. Its flow starts from the routed release 1.1 database, so the flow through placement is that
+# of the frozen design.
 ci:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
+	$(MAKE) eco_cases_check
 	$(MAKE) eco_sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-eco-function
 	$(MAKE) place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 .PHONY: cases bench mutants early ci
 

@@ -73,7 +73,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the ECO's patched sources, the flow through placement with the floorplan check, and the early sign-off |
+| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants) of release 1.1 and, after checking the ECO's cases patch against its model, of the ECO's patched sources, the flow through placement with the floorplan check, and the early sign-off |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make cases` | regenerates tests/cases from the model and self-checks the model |
 | `make place` | synthesis to placement in `build/` |
