@@ -130,6 +130,7 @@ def main():
 
     edits = Edits(plan, patch, layout)
     edits.build(reconnect, removed, clock_changes)
+    edits.reuse_trees()
     edits.stitch(chain_summary, chain_order)
     edits.sweep()
     edits.write(folder)
@@ -333,6 +334,103 @@ class Edits:
 
         for inst in removed:
             self.remove_cell(inst, "register removed by the patch")
+
+    # BUFFER TREES
+    # Where a release buffer tree (buffers and hold cells) feeds only endpoints that now take the same new net, the
+    # new net drives the top of that tree instead: the endpoints keep their nets, and the tree keeps its cells and
+    # wires. The top is the highest buffer whose every endpoint below moves to the new net. A new cell that reads a
+    # net inside the tree reads the net above it instead, which carries the value that the tree carried before.
+    def reuse_trees(self):
+        plan = self.plan
+        db = plan.db
+        kind = plan.start.kind
+
+        def driver(net):
+            found = db.drivers.get(net)
+            return found[0] if found and found[0] is not None and found[0] in db.insts else None
+
+        def is_buffer(inst):
+            if inst is None:
+                return False
+            master = db.insts[inst].master
+            return kind[inst] == "comb" and ("_buf_" in master or "_dlygate" in master)
+
+        def output(inst):
+            return next(net for d, net in db.insts[inst].pins.values() if d == "OUTPUT")
+
+        def subtree(top):
+            nets, buffers, leaves = [top], [], []
+            stack = [top]
+            while stack:
+                net = stack.pop()
+                for inst, pin in db.loads.get(net, []):
+                    if is_buffer(inst) and inst in db.insts and pin == "A":
+                        buffers.append(inst)
+                        nets.append(output(inst))
+                        stack.append(output(inst))
+                    elif inst is None or kind.get(inst) != "other":
+                        leaves.append((net, inst, pin))
+            return nets, buffers, leaves
+
+        new_cells = {name for name, master in self.cells}
+        by_target = collections.defaultdict(dict)
+        for key, value in self.reasons.items():
+            if key != "removed":
+                by_target[value[1]][key] = value[0]
+        self.reused_trees = 0
+        self.kept_endpoints = 0
+        for target, endpoints in sorted(by_target.items()):
+            if self.drivers.get(target, (None,))[0] not in new_cells:
+                continue
+
+            def inside(net):
+                return all((inst, pin) in endpoints for _, inst, pin in subtree(net)[2])
+
+            tops = set()
+            for old in endpoints.values():
+                if old is None or not inside(old):
+                    continue
+                net = old
+                while is_buffer(driver(net)) and inside(db.insts[driver(net)].pins["A"][1]):
+                    net = db.insts[driver(net)].pins["A"][1]
+                tops.add(net)
+            for top in sorted(tops):
+                nets, buffers, leaves = subtree(top)
+                if not buffers or top == target:
+                    continue
+                head = driver(top)
+                if is_buffer(head):
+                    above = db.insts[head].pins["A"][1]
+                    moved = [(head, "A")]
+                    changed = set(nets)
+                else:
+                    above = top
+                    moved = [(inst, pin) for inst, pin in db.loads.get(top, []) if is_buffer(inst) and pin == "A"]
+                    changed = set(nets[1:])
+                # new readers inside the tree move above it
+                for index, (inst, pin, net) in enumerate(self.connect):
+                    if net in changed and (inst, pin) not in db.loads.get(net, []):
+                        self.connect[index] = (inst, pin, above)
+                        self.loads[net].remove((inst, pin))
+                        self.loads.setdefault(above, []).append((inst, pin))
+                # endpoints that the moved part feeds get their own nets back
+                for net, inst, pin in leaves:
+                    if net not in changed:
+                        continue
+                    self.connect.remove((inst, pin, target))
+                    self.disconnect.remove((inst, pin))
+                    self.loads[target].remove((inst, pin))
+                    self.loads.setdefault(net, []).append((inst, pin))
+                    del self.reasons[(inst, pin)]
+                    self.kept_endpoints += 1
+                # the top of the tree moves to the new net
+                for inst, pin in moved:
+                    self.disconnect.append((inst, pin))
+                    self.loads[above].remove((inst, pin))
+                    self.add_load(target, inst, pin)
+                    self.reasons[(inst, pin)] = (above, target)
+                self.reused_trees += 1
+        print(f"buffer trees reused: {self.reused_trees}, endpoints kept on their nets: {self.kept_endpoints}")
 
     # A new flop takes the clock net that its source gate or port reaches nearest to it, among the leaves with
     # room under the fanout limit.
@@ -541,6 +639,7 @@ class Edits:
             channel.write(f"cells removed            {len(self.remove)}\n")
             channel.write(f"endpoint pins rewired    {len([r for r in self.reasons if r != 'removed'])}\n")
             channel.write(f"reused database nets     {len(self.layout.choice)}\n")
+            channel.write(f"reused buffer trees      {self.reused_trees}, keeping {self.kept_endpoints} endpoints on their nets\n")
             channel.write(f"new nets                 {len(self.nets)}\n")
             channel.write(f"clk chain lengths        {' '.join(map(str, lengths))} "
                           f"(longest / shortest {max(lengths) / min(lengths):.3f})\n")
