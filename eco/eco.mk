@@ -8,7 +8,7 @@ ECO_PATCHES := $(foreach name,$(ECO_PATCH_ORDER),$(wildcard eco/$(name).patch))
 ECO_SOURCE_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f | sort)
 
 eco_sources: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(call stamp,eco_sources,$(ECO_SOURCE_FILES) $(ECO_PATCHES) eco/eco.mk)
+$(ECO_SRC)/design.json: $(call stamp,eco_sources,$(ECO_SOURCE_FILES) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r design.json rtl tb model $(ECO_SRC)/
@@ -96,18 +96,28 @@ $(ECO)/routed.odb: $(call stamp,eco_route,$(STAMPS)/eco_place $(ECO)/placed.odb 
 .PHONY: eco_diff eco_patch eco_place eco_route
 
 # REPAIR
-# The routed ECO is extracted by the flow's own script, and repaired against both corners.
+# The routed ECO is extracted by the flow's own script and repaired against both corners. A second round repeats the
+# repair on the first round's routed and extracted result, whose new wires the first round could only estimate.
 $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef &: $(call stamp,eco_extract,$(STAMPS)/eco_route $(ECO)/routed.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,eco_extract,BUILD=$(ECO) STAGE=routed $(OPENROAD) flow/extract.tcl)
 
+ECO_SETUP_MARGIN_FIRST := 0.25
+ECO_SETUP_MARGIN_SECOND := 0.36
+ECO_REPAIR_INPUTS := eco/eco_repair.tcl $(ECO)/start.net $(KIT_SETTINGS) $(SDC)
+$(ECO)/repaired.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD ROUTE_THREADS ECO_SETUP_MARGIN_FIRST)
+	$(call run_stage,eco_repair,REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+
+$(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef &: $(call stamp,eco_extract_repaired,$(STAMPS)/eco_repair $(ECO)/repaired.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
+	$(call run_stage,eco_extract_repaired,BUILD=$(ECO) STAGE=repaired $(OPENROAD) flow/extract.tcl)
+
 eco_repair: $(ECO)/eco.odb
-$(ECO)/eco.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef eco/eco_repair.tcl $(KIT_SETTINGS) $(SDC),OPENROAD ROUTE_THREADS)
-	$(call run_stage,eco_repair,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+$(ECO)/eco.odb: $(call stamp,eco_repair_again,$(STAMPS)/eco_repair $(STAMPS)/eco_extract_repaired $(ECO)/repaired.odb $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD ROUTE_THREADS ECO_SETUP_MARGIN_SECOND)
+	$(call run_stage,eco_repair_again,REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
 
 # FINAL VIEWS
 # The flow's final script on the repaired ECO database gives the same files as for the release, under $(ECO).
 eco_final: $(ECO)/final_unfilled.odb
-$(ECO)/final_unfilled.odb $(ECO)/final_unfilled.def $(ECO)/final.v $(ECO)/final_slow.spef $(ECO)/final_fast.spef &: $(call stamp,eco_final,$(STAMPS)/eco_repair $(ECO)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
+$(ECO)/final_unfilled.odb $(ECO)/final_unfilled.def $(ECO)/final.v $(ECO)/final_slow.spef $(ECO)/final_fast.spef &: $(call stamp,eco_final,$(STAMPS)/eco_repair_again $(ECO)/eco.odb flow/final.tcl $(KIT_SETTINGS) $(SDC),OPENROAD)
 	$(call run_stage,eco_final,BUILD=$(ECO) $(OPENROAD) flow/final.tcl)
 	@cat $(ECO)/reports/final_summary.txt
 
@@ -124,3 +134,14 @@ $(ECO)/reports/record_data_timing.txt: $(call stamp,eco_timing,$(STAMPS)/final $
 	@cat $@
 
 .PHONY: eco_timing
+
+# FROZEN EXCEPTIONS
+# The except list of the ECO's [frozen] table names the cells that the plan removes and the flops that it adds. make
+# eco_frozen writes it into the configuration, and eco_frozen_check fails when the committed list differs.
+eco_frozen: $(ECO)/patched.odb
+	$(PYTHON) eco/frozen_except.py $(ECO)/plan/removed_cells.txt $(ECO)/plan/new_cells.txt signoff/hog_detector_eco.toml
+
+eco_frozen_check: eco_frozen
+	git diff --exit-code -- signoff/hog_detector_eco.toml
+
+.PHONY: eco_frozen eco_frozen_check

@@ -1,7 +1,12 @@
 source flow/setup.tcl
 
+# One round of repair: REPAIR_FROM is the database that it reads with its extraction (routed or repaired), REPAIR_TO
+# the one that it writes. The second round starts from the first one's routed result, whose wires the first round
+# could only estimate.
 set eco $build/eco
-read_db $eco/routed.odb
+set from $::env(REPAIR_FROM)
+set to $::env(REPAIR_TO)
+read_db $eco/$from.odb
 read_libraries
 
 # Fill cells make way for repair, and the incremental global route must see every later edit. Both come ahead of
@@ -25,7 +30,7 @@ set_input_delay {*}[at_mean_arrival clk] -min -0.15 [get_ports scan_en]
 # without them, a changed net has no wire at all in the resizer's view.
 estimate_parasitics -placement
 foreach corner $corner_names {
-  read_spef -corner $corner $eco/routed_$corner.spef
+  read_spef -corner $corner $eco/${from}_$corner.spef
 }
 
 proc report_slack {channel stage} {
@@ -39,19 +44,30 @@ proc report_slack {channel stage} {
     }
   }
 }
-set summary [open $eco/reports/repair_summary.txt w]
-report_slack $summary routed
+set summary [open $eco/reports/${to}_summary.txt w]
+report_slack $summary $from
 
 # START CELLS
-# Cells of the start database and those that the patch placed keep their places. The resizer has no switch that
-# leaves given cells at their size without also refusing buffers in front of them, so a cell that repair widens
-# into its neighbour gets its master back afterwards.
+# Cells of the start database keep their places. The resizer has no switch that leaves given cells at their size
+# without also refusing buffers in front of them, so a start cell that repair widens into its neighbour gets its
+# master back afterwards. The patch's own cells and earlier repair cells may grow and move.
+set start_names {}
+set channel [open $eco/start.net]
+while {[gets $channel line] >= 0} {
+  if {[string match "inst *" $line]} {
+    dict set start_names [lindex [split $line " "] 1] 1
+  }
+}
+close $channel
 set kept {}
 set masters {}
 foreach inst [$block getInsts] {
-  lappend kept $inst
-  dict set masters $inst [$inst getMaster]
+  if {[dict exists $start_names [$inst getName]]} {
+    lappend kept $inst
+    dict set masters $inst [$inst getMaster]
+  }
 }
+puts "start cells kept in place: [llength $kept] of [llength [$block getInsts]]"
 
 # Each net's pins, for the nets to route again.
 proc net_pins {} {
@@ -73,7 +89,10 @@ set pins_before [net_pins]
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.04
-repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
+# The second round repairs setup to 0.36 ns, above release 1.1's worst slack of 0.342 ns, so that no path that the
+# patch's wires slowed stays below the release's worst.
+set setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # RESIZED CELLS
 # A kept cell whose new master reaches into another kept cell takes its old master back.
@@ -148,9 +167,9 @@ dict for {name pins} [net_pins] {
   }
   incr touched
 }
-global_route -end_incremental -congestion_report_file $eco/reports/repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $eco/reports/${to}_congestion.rpt
 
-set route_options [list -output_drc $eco/reports/repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $eco/reports/${to}_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
@@ -162,7 +181,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route {*}$route_options
 }
-set antennas [check_antennas -report_file $eco/reports/repair_antennas.txt]
+set antennas [check_antennas -report_file $eco/reports/${to}_antennas.txt]
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
@@ -173,16 +192,16 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 set markers 0
-if {[file exists $eco/reports/repair_drc.rpt]} {
-  set markers [regexp -all -line {^violation type:} [exec cat $eco/reports/repair_drc.rpt]]
+if {[file exists $eco/reports/${to}_drc.rpt]} {
+  set markers [regexp -all -line {^violation type:} [exec cat $eco/reports/${to}_drc.rpt]]
 }
 check_supplies
 check_macros
 
 # The final stage of the flow takes it from here: fill cells, the unfilled views and the extracted corners.
-write_db $eco/eco.odb
+write_db $eco/$to.odb
 
 puts $summary [format "cells added %d, nets routed again %d, DRC markers %d, antenna violations %d" \
   [expr {[llength [$block getInsts]] - $cells_before}] $touched $markers $antennas]
 close $summary
-puts [exec cat $eco/reports/repair_summary.txt]
+puts [exec cat $eco/reports/${to}_summary.txt]
