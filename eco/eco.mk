@@ -83,8 +83,9 @@ $(ECO)/patched.odb: $(call stamp,eco_patch,$(STAMPS)/eco_diff $(STAMPS)/final $(
 
 # PLACEMENT
 eco_place: $(ECO)/placed.odb
-$(ECO)/placed.odb: $(call stamp,eco_place,$(STAMPS)/eco_patch $(ECO)/patched.odb eco/eco_place.tcl $(KIT_SETTINGS),OPENROAD)
-	$(call run_stage,eco_place,$(OPENROAD) eco/eco_place.tcl)
+$(ECO)/placed.odb: $(call stamp,eco_place,$(STAMPS)/eco_patch $(ECO)/patched.odb $(BUILD)/final_unfilled.def eco/eco_place.tcl eco/wire_blockages.py $(KIT_SETTINGS),OPENROAD PYTHON)
+	$(PYTHON) eco/wire_blockages.py $(BUILD)/final_unfilled.def $(ECO)/start_wires.txt
+	$(call run_stage,eco_place,WIRE_BLOCKAGES=$(ECO)/start_wires.txt $(OPENROAD) eco/eco_place.tcl)
 
 # ROUTING
 # Only the nets whose pins changed are routed again, on the detailed router's 8 threads.
@@ -103,16 +104,16 @@ $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef &: $(call stamp,eco_extract,$(ST
 
 ECO_SETUP_MARGIN_FIRST := 0.25
 ECO_SETUP_MARGIN_SECOND := 0.36
-ECO_REPAIR_INPUTS := eco/eco_repair.tcl $(ECO)/start.net $(KIT_SETTINGS) $(SDC)
+ECO_REPAIR_INPUTS := eco/eco_repair.tcl eco/wire_blockages.py $(ECO)/start.net $(KIT_SETTINGS) $(SDC)
 $(ECO)/repaired.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD ROUTE_THREADS ECO_SETUP_MARGIN_FIRST)
-	$(call run_stage,eco_repair,REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+	$(call run_stage,eco_repair,PYTHON=$(PYTHON) REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
 
 $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef &: $(call stamp,eco_extract_repaired,$(STAMPS)/eco_repair $(ECO)/repaired.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,eco_extract_repaired,BUILD=$(ECO) STAGE=repaired $(OPENROAD) flow/extract.tcl)
 
 eco_repair: $(ECO)/eco.odb
 $(ECO)/eco.odb: $(call stamp,eco_repair_again,$(STAMPS)/eco_repair $(STAMPS)/eco_extract_repaired $(ECO)/repaired.odb $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD ROUTE_THREADS ECO_SETUP_MARGIN_SECOND)
-	$(call run_stage,eco_repair_again,REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+	$(call run_stage,eco_repair_again,PYTHON=$(PYTHON) REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
 
 # FINAL VIEWS
 # The flow's final script on the repaired ECO database gives the same files as for the release, under $(ECO).

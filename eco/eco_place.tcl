@@ -95,7 +95,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Placement blockages over the routed Metal1 wiring keep the new cells off it, so that the router need not rip up a
+# start net whose wire lies where a new cell's pins would land. They are taken away again once the cells are legal.
+set blockages {}
+set channel [open $::env(WIRE_BLOCKAGES)]
+while {[gets $channel line] >= 0} {
+  lassign $line x1 y1 x2 y2
+  lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+}
+close $channel
+puts "placement: [llength $blockages] blockages over routed Metal1"
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }

@@ -6,6 +6,7 @@ source flow/setup.tcl
 set eco $build/eco
 set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
+set drc_report $eco/reports/${to}_drc.rpt
 read_db $eco/$from.odb
 read_libraries
 
@@ -137,7 +138,21 @@ foreach inst $kept {
     $inst setPlacementStatus LOCKED
   }
 }
+# Repair cells keep off the routed Metal1 wiring, as the patch's cells do (eco/eco_place.tcl).
+write_def $eco/${to}_wires.def
+exec $::env(PYTHON) eco/wire_blockages.py $eco/${to}_wires.def $eco/${to}_wires.txt
+set blockages {}
+set channel [open $eco/${to}_wires.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line x1 y1 x2 y2
+  lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+}
+close $channel
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+file delete $eco/${to}_wires.def
 check_placement -verbose
 
 # ROUTING
@@ -169,7 +184,7 @@ dict for {name pins} [net_pins] {
 }
 global_route -end_incremental -congestion_report_file $eco/reports/${to}_congestion.rpt
 
-set route_options [list -output_drc $eco/reports/${to}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 # ANTENNAS
@@ -192,8 +207,8 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 set markers 0
-if {[file exists $eco/reports/${to}_drc.rpt]} {
-  set markers [regexp -all -line {^violation type:} [exec cat $eco/reports/${to}_drc.rpt]]
+if {[file exists $drc_report]} {
+  set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
 }
 check_supplies
 check_macros
