@@ -39,14 +39,17 @@ class Plan:
                 points.append(self.location(inst))
         return points
 
-    def nearest(self, nets, point, capacity=None):
+    def nearest(self, nets, point, capacity=None, loads=None):
+        """The net nearest to point; with a capacity, nets whose loads (the plan's current ones where given) have
+        reached it come last."""
+        loads = self.db.loads if loads is None else loads
         best = None
         for net in nets:
             points = self.net_points(net)
             if not points:
                 continue
             distance = min(abs(x - point[0]) + abs(y - point[1]) for x, y in points)
-            if capacity is not None and len(self.db.loads.get(net, [])) >= capacity:
+            if capacity is not None and len(loads.get(net, [])) >= capacity:
                 distance += 10 ** 9
             if best is None or distance < best[0]:
                 best = (distance, net)
@@ -466,7 +469,7 @@ class Edits:
                 leaves.append(net)
         if not leaves:
             sys.exit(f"no clock leaf found for {inst} from {source}")
-        leaf = plan.nearest(leaves, self.layout.place[name], MAX_FANOUT)
+        leaf = plan.nearest(leaves, self.layout.place[name], MAX_FANOUT, self.loads)
         self.add_load(leaf, name, "CLK")
         self.clock_domain = getattr(self, "clock_domain", {})
         self.clock_domain[name] = self.root_clock(source)
@@ -483,7 +486,7 @@ class Edits:
         if not hasattr(self, "enable_nets"):
             self.enable_nets = sorted({inst.pins["SCE"][1] for inst in plan.db.insts.values()
                                        if plan.start.kind[inst.name] == "flop" and "SCE" in inst.pins})
-        net = plan.nearest(self.enable_nets, self.layout.place[name], MAX_FANOUT)
+        net = plan.nearest(self.enable_nets, self.layout.place[name], MAX_FANOUT, self.loads)
         self.add_load(net, name, "SCE")
 
     def remove_cell(self, inst, reason):

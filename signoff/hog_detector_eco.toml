@@ -47,8 +47,8 @@ reason = "two-flop synchronizers: the enable level and the table request toggle 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_level_marker.u_marker_sync.d"]
-reason = "two-flop synchronizer: CONTROL level_marker into clk, a static level that the core latches only at an accepted start of level"
+from = ["ring_level_marker"]
+reason = "two-flop synchronizer (u_level_marker.u_marker_sync): CONTROL level_marker, the ring stop register ring_level_marker, into clk, a static level that the core latches only at an accepted start of level"
 
 [[crossing]]
 scheme = "qualified"

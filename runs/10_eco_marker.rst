@@ -1,0 +1,89 @@
+Release 1.2 candidate: the level-end marker ECO
+===============================================
+
+Release 1.2 adds the level-end marker record (CONTROL bit 1 ``level_marker``, ID ``32'h484F_4702``) as a functional ECO on the release 1.1 database. The sources of release 1.1 stay as they are: ``make eco_sources`` applies the patches in eco/ to a copy under ``build/eco/src``, the frozen synthesis script synthesizes the copy, and the ECO stages copy the changed cones into the release 1.1 database before fill. This record is of the working build, run 10, at commit fbfca73 for the layout and the commit that adds this record for the sign-off run. The ECO is **not signed off**: it misses its own goal on ``nets_rerouted`` and the record path bound, as set out below.
+
+Start database
+--------------
+
+The working build was made from an empty folder in this session, at commit 2760a91, with ``make gds``. Its final DEF has the SHA-256 527c1c820c2afa52, the one that release 1.1's path report names, so the start database is release 1.1's byte for byte as far as its DEF shows; its final netlist and the GDS were not compared with a stored copy. The release 1.1 sign-off itself was not run again in this session.
+
+Function
+--------
+
+The patched copy, with the marker on in every bench run that can carry it, passed the function checks in CI (``make ci`` in a fresh clone of commit 1ba55df): lock, design, bench (16 of 16 items), coverage and mutants, for release 1.1 and for the patched copy alike, in 15 min 6 s with the release 1.1 flow running beside it on the same machine. doc/verification.rst gives the marker's tests and figures (cycles per strip 990 with the marker on, 100% lines and 98.9% branches, 27 of 30 and 16 of 20 mutants caught).
+
+Patch
+-----
+
+The frozen synthesis of the patched copy gives 32,209 cells, against 31,971 for release 1.1. ``make eco_diff`` compares the two netlists endpoint by endpoint (register inputs, clock-gate enables, output ports, macro pins)::
+
+   endpoints compared       19111
+   changed endpoints        1074
+     proved by ABC equal    1428 of 1446 suspect
+   new endpoints            48
+   removed registers        0
+   new registers            24
+   cone cells to copy       449
+   reused release nets      272 proved, 46 refused
+   patch size in cells      473
+
+``make eco_patch`` lays the cones onto the start database and holds the result equal to the patched netlist at every endpoint (19,141 endpoints by simulation, 1,122 of 1,122 patched endpoints proved by ABC)::
+
+   cells added              478
+     copied logic           449
+     new registers          24
+     tie cells              5
+   cells removed            233
+   endpoint pins rewired    328
+   reused database nets     357
+   reused buffer trees      62, keeping 808 endpoints on their nets
+   new nets                 478
+   clk chain lengths        1129 1128 1128 1129 1132 1138 1136 (longest / shortest 1.009)
+
+The 24 new flops are scan flops in the clk chains, clocked from leaves of the clock gates and ports that the patched RTL names. The new synchronizer ``u_level_marker.u_marker_sync`` is listed among the crossings of signoff/hog_detector_eco.toml.
+
+Placement, routing and repair
+-----------------------------
+
+New cells go to the mean of the pins that they join and are legalized with every start cell locked and with placement blockages over the start's routed Metal1 (170,893 shapes): mean distance from the centroid 6.4 um, largest 96.2 um. The incremental route made 982 nets again, with no DRC marker and 4 antenna violations, which repair mended.
+
+Repair runs twice, each time followed by an incremental route of the nets whose pins changed. The first round, on the routed ECO with its extraction, inserted 69 buffers on 27 nets over the fanout limit of 8 (among them ``marker_select``, which drives both halves of the write port), 25 hold buffers and 15 setup buffers, and resized 16 cells, two of them start cells that had room beside them (118 cells added, 176 nets routed again). The second round, on the first round's extracted result, repaired setup to 0.36 ns and hold to 0.04 ns (13 cells added, 14 nets). The flow's final stage then reads, in ``func``, slow setup +0.246 ns (``det_tready`` to the clock gate of queue entry 10), fast hold +0.040 ns, and no negative slack at either corner.
+
+Record path
+-----------
+
+The worst setup path into the registered record data, each database with its own final extraction (``make eco_timing``)::
+
+   release  into record_data    +0.342 ns  u_window_acc.scan_lane[0]$_DFFE_PN0P_/Q -> record_data[28]$_DFFE_PP_/D
+   eco      into record_data    +0.307 ns  u_window_acc.scan_lane[0]$_DFFE_PN0P_/Q -> record_data[49]$_DFFE_PP_/D
+
+The logic of the path is unchanged: the marker has its own register and a registered select at the queue's write port, and no cell on the path was resized by the ECO. Its wires were not all kept: the net into ``record_data[49]`` was routed again as a neighbour of new wires, and the load-enable nets that fan out to all 64 bits gained capacitance from new wires beside them (``_17425_`` 60.3 to 69.5 fF). The path is 35 ps slower, against the bound of 10 ps: **missed**.
+
+Frozen table and size goals
+---------------------------
+
+Sign-off's ``frozen`` and ``goals`` checks on the ECO's unfilled database (a probe copy of the configuration with ``files.odb`` pointed at it, run before the full sign-off)::
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 233 changes
+           note: clock_tree: frozen.except allows 24 changes
+   figures: cells_added=592 cells_removed=233 cells_resized=2 cells_moved=0 nets_rerouted=2285
+   fail nets_rerouted: 2285 (at most 1200)
+
+The goals were set from the patch plan before the first routed run: ``cells_added`` at most 700 (met, 592) and ``nets_rerouted`` at most 1,200 (**missed**, 2,285). A comparison of the two final DEFs net by net accounts for the count: 592 new nets, 233 removed, 536 start nets whose pins changed, and 950 start nets whose pins are the same but whose wires the detailed router ripped up and laid again, 500 of them in the ECO's own routing and the rest in the two repair rounds. The goal allowed about 30% over the plan's 929 nets for such neighbours; the router moved more than the whole plan.
+
+What was tried
+--------------
+
+- The first plan rewired every changed endpoint to its new cone. The 64 write-port selects then fed all 16 queue entries directly, so 1,074 endpoint pins were rewired, 349 start cells removed (116 of them buffers and 18 hold cells of release 1.1's trees) and repair inserted 187 fanout buffers. After one repair round sign-off's ``frozen`` failed on the 349 removed cells and the 24 new flops (the flops keep their RTL names, so the ``except`` pattern ``eco_*`` matched nothing), ``nets_rerouted`` was 2,214, setup was -0.195 ns from ``det_tready`` to ``queue_empty`` and the record path +0.293 ns. The plan now drives the top of each release buffer tree whose endpoints all move to one new net (62 trees), and the ``except`` list is written from the plan (``make eco_frozen``).
+- One repair round repaired against estimates for the new wires, and the routed result missed setup by 0.226 ns; the second round, on the routed and extracted first round, closed it.
+- Repair gave every cell present at its start its old master back when it grew into a neighbour, the patch's own cells too, which undid every setup fix on the new logic. Only start cells are held so now.
+- Placement blockages over the start's Metal1 wiring cut the start nets ripped up by the ECO's own routing from 572 to 500.
+
+Open
+----
+
+- ``nets_rerouted`` 2,285 against the goal of 1,200, and the record path 35 ps slower against the bound of 10 ps. Both come from the detailed router laying start wires again around the new ones. Holding the untouched nets' wires fixed while the router works is the next step to measure.
+- The full sign-off run of hog_detector_eco, below.
+- A fresh clone's ``make signoff`` with both configurations, the release run of the ECO and the own checks on the ECO's layout were not run.

@@ -8,6 +8,8 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is **not signed off**. The marker is specified (doc/interface.rst, doc/specification.rst), its RTL, model, case and bench changes are patches in eco/ that make applies to a copy of the sources, and the patched copy passes the function checks in CI. The ECO's layout, built in the working build (run 10, layout at commit fbfca73), meets timing in both corners and passes sign-off's `frozen` check with its `except` list, but misses two of its own targets: `nets_rerouted` is 2,285 against the goal of 1,200, set before the first routed run, and the worst setup path into `record_data` is +0.307 ns against release 1.1's +0.342 ns, 35 ps slower where 10 ps is allowed. The router lays start wires again around the new ones, which causes both. Its views are not committed and nothing of release 1.2 is handed over; the chip keeps release 1.1's views in views/release_1_1/. The record is runs/10_eco_marker.rst.
+
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
 Two items stand in signoff/pending with a `tool:` reason, and sign-off passes with a note that nothing fails under them. The kit's DRC deck gives no TM2.bR marker between two TopMetal2 lines that are both wider than 5 um, so `check_straps` measures the rule. Sign-off's extraction leaves the metal fill out, so `check_fill_timing` times the layout with every fill box extracted as ground, which bounds the fill's effect (`func` setup +0.253 ns and hold +0.037 ns, against +0.342 and +0.031 ns without fill).
@@ -53,8 +55,10 @@ Closed:
 - the kit's fill rules, shown to be in its DRC deck (`make kit_probe`)
 - the whole sign-off run in both modes with the density rules, and the project's own checks (checks/)
 - RTL freeze, release 1.0 and release 1.1
+- release 1.2 so far: the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, and the off-grid clock-to-output check in `check_views`
 
 Open:
+- release 1.2 (the level-end marker ECO): `nets_rerouted` 2,285 against its goal of 1,200, and the record path 35 ps slower than release 1.1's against a bound of 10 ps, both from start wires that the detailed router lays again around the new ones (runs/10_eco_marker.rst); the full sign-off run of hog_detector_eco, the release run, a fresh clone's `make signoff` with both configurations and the own checks on the ECO's layout are not done, and the ECO's views are not committed
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
 - a `--release` run leaves out the kit's extra DRC rules, among them the fill widths and fill-to-fill spacings, which only `make signoff` checks
@@ -90,6 +94,13 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make kit_probe` | runs the kit's DRC rules on small cases of TM2.bR and the fill rules and lists the markers of each |
 | `make path_report` | writes build/views/hog_detector_path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the signed-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
+| `make eco_sources` | the copy of the sources in `build/eco/src/` with the patches of eco/ applied in order (design, rtl, model, cases, tb) |
+| `make eco_cases`, `make eco_cases_check` | writes eco/cases.patch from the patched model, and fails if the committed patch differs or a released case file would change |
+| `make eco_synth`, `make eco_diff` | the frozen synthesis script on the patched copy, and the endpoint-by-endpoint comparison with release 1.1's netlist, with ABC proofs |
+| `make eco_patch` | the plan and the edit of the release 1.1 database before fill: cones copied, release buffer trees reused, new flops stitched into the clk chains, the result held equal to the patched netlist at every endpoint |
+| `make eco_place`, `make eco_route`, `make eco_repair`, `make eco_final` | placement of the new cells off the start's Metal1 wiring, the incremental route of the changed nets, two rounds of repair on the extracted layout, and the flow's final stage on the result |
+| `make eco_timing` | the worst setup path overall and into `record_data` of release 1.1 and of the ECO, each on its own final extraction |
+| `make eco_frozen`, `make eco_frozen_check` | writes the `except` list of the ECO's `[frozen]` table from the plan, and fails if the committed list differs |
 | `make eco_layout` | the ECO's stages after its unfilled database, in `build/eco/`: fill keep-out from the ECO's own critical nets, fill, the filled database and GDS, the shift summary, the picture, the views, the trial top level and the fill timing |
 | `make eco_checks` | the own checks on the ECO's files and sign-off run, with the worst setup path into the record data held within 10 ps of release 1.1's (`check_record_path`); `make eco_check_NAME` runs one |
 | `make signoff` | the flows of release 1.1 and the ECO to GDS with their views, trial top levels and fill timing, both sign-off runs side by side (`build/signoff/hog_detector` and `build/signoff/hog_detector_eco`), their sign-off parasitics and path reports, and both sets of own checks |
