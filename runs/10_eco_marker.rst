@@ -71,7 +71,7 @@ Sign-off's ``frozen`` and ``goals`` checks on the ECO's unfilled database (a pro
    figures: cells_added=592 cells_removed=233 cells_resized=2 cells_moved=0 nets_rerouted=2285
    fail nets_rerouted: 2285 (at most 1200)
 
-The goals were set from the patch plan before the first routed run: ``cells_added`` at most 700 (met, 592) and ``nets_rerouted`` at most 1,200 (**missed**, 2,285). A comparison of the two final DEFs net by net accounts for the count: 592 new nets, 233 removed, 536 start nets whose pins changed, and 950 start nets whose pins are the same but whose wires the detailed router ripped up and laid again, 500 of them in the ECO's own routing and the rest in the two repair rounds. The goal allowed about 30% over the plan's 929 nets for such neighbours; the router moved more than the whole plan.
+The goals were set from the patch plan before the first routed run: ``cells_added`` at most 700 (met, 592) and ``nets_rerouted`` at most 1,200 (**missed**, 2,285 here and 2,286 in the full run below, which counts the new fill as one net). A comparison of the two final DEFs net by net accounts for the count: 592 new nets, 233 removed, 536 start nets whose pins changed, and 950 start nets whose pins are the same but whose wires the detailed router ripped up and laid again, 500 of them in the ECO's own routing and the rest in the two repair rounds. The goal allowed about 30% over the plan's 929 nets for such neighbours; the router moved more than the whole plan.
 
 What was tried
 --------------
@@ -81,9 +81,56 @@ What was tried
 - Repair gave every cell present at its start its old master back when it grew into a neighbour, the patch's own cells too, which undid every setup fix on the new logic. Only start cells are held so now.
 - Placement blockages over the start's Metal1 wiring cut the start nets ripped up by the ECO's own routing from 572 to 500.
 
+.. image:: ../doc/images/routed_eco.png
+
+The routed ECO of run 10b (commit 3905d27), drawn by flow/picture.py from its unfilled GDS (``make eco_picture``). At this scale it looks as release 1.1 does; the picture does not mark the added cells, whose places were not plotted.
+
+Sign-off run 10a
+----------------
+
+``signoff run signoff/hog_detector_eco.toml -j 7`` on the layout of commit fbfca73, with the kit's extra rules and the density rules (1 h 2 min for DRC)::
+
+   ERROR rebuilt      0 of 1 items passed      there is no file views/hog_detector.lef
+   PASS  lock, design, size, structure, placement, antenna, grid, equiv, bench (16 of 16), parasitics, corners,
+         slack (39 of 39), macros, constrained, clocks, exceptions, sdc, frozen (7 of 7), coverage, power,
+         gatesim (24 of 24), routing, ir, lvs, rtl, mutants (27 of 30, 16 of 20), drc (862 rules, density)
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_172_clk_regs/X 12 (at most 8)
+   FAIL  crossings    8 of 11 items passed
+           fail unlisted/func: ring_level_marker (ring_clk) to u_level_marker.u_marker_sync.stage1 (clk)
+   FAIL  goals        3 of 4 items passed
+           fail nets_rerouted: 2286 (at most 1200)
+   ERROR record       0 of 1 items passed      runs/signoff.csv has no row for hog_detector_eco
+   figures: bench_cycles_per_strip=990 synth_cells=32202 die_area_um2=4.6738e+06 cell_area_um2=9.5683e+05
+            wire_length_um=2.6161e+06 power_mw=41.585 setup_slack_ns=0.29437 hold_slack_ns=0.039582
+   SIGNOFF FAIL hog_detector_eco (not signed off): 27 passed; failed: crossings, electrical, rebuilt, goals, record
+
+Sign-off's own extraction gives setup +0.294 ns and hold +0.040 ns; the IR drop is 0.033% on VDD and 0.035% on VSS, and the workload power 41.59 mW against release 1.1's 41.43 mW. Gate-level simulation ran all 24 runs on the synthesized and final netlists of the patched design, among them the runs that put the marker into every queue entry (DR-E1). DRC and LVS are clean, and sign-off notes that nothing fails under the pending TM2.bR row; the kit's deck still gives no TM2.bR marker between two 10 um TopMetal2 lines 3 um or 4.9 um apart (``make kit_probe`` with signoff 1.6d), so the row stays, as does the parasitics row: ``make fill_extraction`` again shows the extractor changing no net for fill shapes and 324 nets by 0.246 pF for the same boxes as ground.
+
+Three of the five failures are mended in commit 3905d27. The plan hung new flops on clock leaves by their count before the patch, so that one leaf took 12 loads; it now counts the loads that it has already added, for the scan-enable nets too. The crossing entry named the synchronizer's input pin, which the flat netlist does not keep; it now names the source register, ``ring_level_marker``. ``rebuilt`` fails because the ECO's views are not committed while it is not signed off, and ``record`` because runs/signoff.csv holds no row for hog_detector_eco, which a passing run with ``--record`` would write.
+
+Own checks on run 10a
+---------------------
+
+``make eco_checks`` ran the own checks on the ECO's files and run 10a; 7 of 10 passed::
+
+   check_reset_x      PASS  the patched RTL from reset, status read returns ID bytes 02 47 4f 48
+   check_scan         PASS  chains 0 to 6 on clk at 1,128 to 1,138 flops and chain 7 on ring_clk at 580, each shifted
+                            2,284 times with 0 wrong bits, the 24 new flops among them
+   check_layout       PASS  clk skew 0.347 ns at the slow corner (release 1.1: 0.350 ns), ring_clk 0.287 ns
+   check_straps       PASS  9,455 TopMetal2 shapes, 9,417 of them fill, no spacing under 5 um (TM2.bR)
+   check_paths        PASS
+   check_fill_timing  PASS  func slow setup +0.294 ns without fill, +0.189 ns with the fill as ground; fast hold +0.040 ns
+   check_views        FAIL  missing views/hog_detector.lef (the ECO's views are not committed)
+   check_trial_top    PASS  122 of 122 pins routed from the ECO's LEF alone, 0 violations
+   check_path_report  FAIL  no path report, which make signoff writes only after a sign-off run with the verdict PASS
+   check_record_path  FAIL  missing release 1.1 sign-off parasitics in this build (no release 1.1 sign-off had run in it)
+
+``check_views`` and ``check_path_report`` fail because the ECO is not signed off and its views are not committed. ``check_record_path`` could not run in this build; on the flow's own extraction ``make eco_timing`` gives +0.307 ns against +0.342 ns, which is outside its bound of 10 ps.
+
 Open
 ----
 
-- ``nets_rerouted`` 2,285 against the goal of 1,200, and the record path 35 ps slower against the bound of 10 ps. Both come from the detailed router laying start wires again around the new ones. Holding the untouched nets' wires fixed while the router works is the next step to measure.
-- The full sign-off run of hog_detector_eco, below.
-- A fresh clone's ``make signoff`` with both configurations, the release run of the ECO and the own checks on the ECO's layout were not run.
+- ``nets_rerouted`` 2,286 against the goal of 1,200, and the record path 35 ps slower against the bound of 10 ps. Both come from the detailed router laying start wires again around the new ones. A trial that marked every untouched net's wires as fixed before the ECO's routing left the router with 2,955, 784, 677 and 524 violations in its first four rounds and was stopped (a scratch script, not committed, so these figures cannot be made again from the repository); the router must be allowed to move some start wires, and which ones is the next question.
+- The ECO's views are not committed, so ``rebuilt`` fails, and runs/signoff.csv has no row for the ECO.
+- A fresh clone's ``make signoff`` with both configurations and the release run of the ECO were not run.

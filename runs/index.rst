@@ -96,3 +96,12 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0, with density
      - 952,295 um2 cells, 50.6%
+   * - 10 level-end marker ECO (run 10a)
+     - fbfca73
+     - ECO on the release 1.1 database to GDS with fill, SIGNOFF FAIL: nets_rerouted 2,286 (goal 1,200), a clock leaf at fanout 12, the marker crossing unlisted, views not committed, no recorded figures
+     - +0.294
+     - 0
+     - +0.040
+     - 0
+     - 0, with density
+     - 956,830 um2 cells
