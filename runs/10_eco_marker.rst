@@ -1,12 +1,12 @@
 Release 1.2 candidate: the level-end marker ECO
 ===============================================
 
-Release 1.2 adds the level-end marker record (CONTROL bit 1 ``level_marker``, ID ``32'h484F_4702``) as a functional ECO on the release 1.1 database. The sources of release 1.1 stay as they are: ``make eco_sources`` applies the patches in eco/ to a copy under ``build/eco/src``, the frozen synthesis script synthesizes the copy, and the ECO stages copy the changed cones into the release 1.1 database before fill. This record is of the working build, run 10, at commit fbfca73 for the layout and the commit that adds this record for the sign-off run. The ECO is **not signed off**: it misses its own goal on ``nets_rerouted`` and the record path bound, as set out below.
+Release 1.2 adds the level-end marker record (CONTROL bit 1 ``level_marker``, ID ``32'h484F_4702``) as a functional ECO on the release 1.1 database. The sources of release 1.1 stay as they are: ``make eco_sources`` applies the patches in eco/ to a copy under ``build/eco/src``, the frozen synthesis script synthesizes the copy, and the ECO stages copy the changed cones into the release 1.1 database before fill. This record is of the working build, run 10. The ECO is **not signed off**: it misses its own goal on ``nets_rerouted`` and the record path bound, as set out below. Run 10a is the layout of commit fbfca73, run 10b that of commit 3905d27.
 
 Start database
 --------------
 
-The working build was made from an empty folder in this session, at commit 2760a91, with ``make gds``. Its final DEF has the SHA-256 527c1c820c2afa52, the one that release 1.1's path report names, so the start database is release 1.1's byte for byte as far as its DEF shows; its final netlist and the GDS were not compared with a stored copy. The release 1.1 sign-off itself was not run again in this session.
+The working build was made from an empty folder in this session, at commit 2760a91, with ``make gds``. Its final DEF has the SHA-256 527c1c820c2afa52, the one that release 1.1's path report names, so the start database is release 1.1's byte for byte as far as its DEF shows; its final netlist and the GDS were not compared with a stored copy. Release 1.1 was signed off again on it, below.
 
 Function
 --------
@@ -48,7 +48,7 @@ Placement, routing and repair
 
 New cells go to the mean of the pins that they join and are legalized with every start cell locked and with placement blockages over the start's routed Metal1 (170,893 shapes): mean distance from the centroid 6.4 um, largest 96.2 um. The incremental route made 982 nets again, with no DRC marker and 4 antenna violations, which repair mended.
 
-Repair runs twice, each time followed by an incremental route of the nets whose pins changed. The first round, on the routed ECO with its extraction, inserted 69 buffers on 27 nets over the fanout limit of 8 (among them ``marker_select``, which drives both halves of the write port), 25 hold buffers and 15 setup buffers, and resized 16 cells, two of them start cells that had room beside them (118 cells added, 176 nets routed again). The second round, on the first round's extracted result, repaired setup to 0.36 ns and hold to 0.04 ns (13 cells added, 14 nets). The flow's final stage then reads, in ``func``, slow setup +0.246 ns (``det_tready`` to the clock gate of queue entry 10), fast hold +0.040 ns, and no negative slack at either corner.
+Repair runs twice, each time followed by an incremental route of the nets whose pins changed. In run 10a the first round, on the routed ECO with its extraction, inserted 69 buffers on 27 nets over the fanout limit of 8 (among them ``marker_select``, which drives both halves of the write port), 25 hold buffers and 15 setup buffers, and resized 16 cells, two of them start cells that had room beside them (118 cells added, 176 nets routed again). The second round, on the first round's extracted result, repaired setup to 0.36 ns and hold to 0.04 ns (13 cells added, 14 nets). The flow's final stage then reads, in ``func``, slow setup +0.246 ns (``det_tready`` to the clock gate of queue entry 10), fast hold +0.040 ns, and no negative slack at either corner.
 
 Record path
 -----------
@@ -109,6 +109,29 @@ Sign-off's own extraction gives setup +0.294 ns and hold +0.040 ns; the IR drop 
 
 Three of the five failures are mended in commit 3905d27. The plan hung new flops on clock leaves by their count before the patch, so that one leaf took 12 loads; it now counts the loads that it has already added, for the scan-enable nets too. The crossing entry named the synchronizer's input pin, which the flat netlist does not keep; it now names the source register, ``ring_level_marker``. ``rebuilt`` fails because the ECO's views are not committed while it is not signed off, and ``record`` because runs/signoff.csv holds no row for hog_detector_eco, which a passing run with ``--record`` would write.
 
+Sign-off run 10b
+----------------
+
+The same run on the layout of commit 3905d27, made again from the patch stage on, in a checkout where the lock file is not at hand (``lock`` not applicable; it passed in run 10a)::
+
+   PASS  design, size, structure, placement, grid, antenna, bench (16 of 16), equiv, parasitics, electrical (19 of 19),
+         corners, slack (39 of 39), crossings (11 of 11), clocks, constrained, exceptions, sdc, macros, frozen (7 of 7),
+         coverage, power, gatesim (24 of 24), routing, ir, rtl, lvs, mutants, drc (862 rules, density)
+   FAIL  goals        3 of 4 items passed
+           fail nets_rerouted: 2260 (at most 1200)
+   ERROR rebuilt      there is no file views/hog_detector.lef
+   ERROR record       runs/signoff.csv has no row for hog_detector_eco
+   figures: bench_cycles_per_strip=990 synth_cells=32202 cell_area_um2=9.5666e+05 wire_length_um=2.6173e+06
+            power_mw=41.597 setup_slack_ns=0.28348 hold_slack_ns=0.039559
+   SIGNOFF FAIL hog_detector_eco (not signed off): 28 passed; failed: rebuilt, goals, record
+
+The plan's fix moved the new flops onto leaves with room, and repair then needed one hold buffer where run 10a needed 25; 592 cells were added, 62 of them fanout buffers. The net-by-net comparison of the final DEFs gives 577 new nets, 233 removed, 539 with changed pins and 935 whose wires alone changed. ``make eco_timing`` gives worst setup +0.235 ns (``det_tready`` to the gate of queue entry 13) and +0.315 ns into ``record_data[28]``; ``check_record_path``, on the parasitics of the two sign-off runs, reports the ECO 26.8 ps below release 1.1 and fails.
+
+Release 1.1 with signoff 1.6d
+-----------------------------
+
+The release 1.1 layout of this build (final DEF SHA-256 527c1c820c2afa52) gave SIGNOFF PASS with signoff 1.6d, the kit's extra rules and the density rules: 30 checks passed, with ``lock`` not applicable in that checkout, ``rebuilt`` holding the LEF and Liberty files of views/release_1_1 equal to the ones built here, and every figure equal to run 09's (setup 0.34167 ns, hold 0.030588 ns, 41.426 mW, ``record`` 16 of 16).
+
 Own checks on run 10a
 ---------------------
 
@@ -128,9 +151,11 @@ Own checks on run 10a
 
 ``check_views`` and ``check_path_report`` fail because the ECO is not signed off and its views are not committed. ``check_record_path`` could not run in this build; on the flow's own extraction ``make eco_timing`` gives +0.307 ns against +0.342 ns, which is outside its bound of 10 ps.
 
+On run 10b the same ten checks gave the same outcome, 7 of 10: scan through all 8 chains with 0 wrong bits, clk skew 0.350 ns, fill as ground +0.142 ns setup (+0.283 ns without) and +0.041 ns hold, trial top 122 of 122. ``check_views`` and ``check_path_report`` failed as above, and ``check_record_path``, with release 1.1's sign-off parasitics from the run above, failed at 26.8 ps below release 1.1.
+
 Open
 ----
 
-- ``nets_rerouted`` 2,286 against the goal of 1,200, and the record path 35 ps slower against the bound of 10 ps. Both come from the detailed router laying start wires again around the new ones. A trial that marked every untouched net's wires as fixed before the ECO's routing left the router with 2,955, 784, 677 and 524 violations in its first four rounds and was stopped (a scratch script, not committed, so these figures cannot be made again from the repository); the router must be allowed to move some start wires, and which ones is the next question.
+- ``nets_rerouted`` 2,286 (run 10a) and 2,260 (run 10b) against the goal of 1,200, and the record path 35 ps (10a, flow extraction) and 26.8 ps (10b, sign-off parasitics) slower against the bound of 10 ps. Both come from the detailed router laying start wires again around the new ones. A trial that marked every untouched net's wires as fixed before the ECO's routing left the router with 2,955, 784, 677 and 524 violations in its first four rounds and was stopped (a scratch script, not committed, so these figures cannot be made again from the repository); the router must be allowed to move some start wires, and which ones is the next question.
 - The ECO's views are not committed, so ``rebuilt`` fails, and runs/signoff.csv has no row for the ECO.
 - A fresh clone's ``make signoff`` with both configurations and the release run of the ECO were not run.

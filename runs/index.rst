@@ -105,3 +105,12 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0, with density
      - 956,830 um2 cells
+   * - 10 level-end marker ECO (run 10b)
+     - 3905d27
+     - the same, made again from the patch stage: SIGNOFF FAIL on nets_rerouted 2,260 (goal 1,200), views not committed, no recorded figures; record path 26.8 ps below release 1.1's
+     - +0.283
+     - 0
+     - +0.040
+     - 0
+     - 0, with density
+     - 956,660 um2 cells

@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is **not signed off**. The marker is specified (doc/interface.rst, doc/specification.rst), its RTL, model, case and bench changes are patches in eco/ that make applies to a copy of the sources, and the patched copy passes the function checks in CI. The ECO's layout, built in the working build (run 10, layout at commit fbfca73), meets timing in both corners and passes sign-off's `frozen` check with its `except` list, but misses two of its own targets: `nets_rerouted` is 2,285 against the goal of 1,200, set before the first routed run, and the worst setup path into `record_data` is +0.307 ns against release 1.1's +0.342 ns, 35 ps slower where 10 ps is allowed. The router lays start wires again around the new ones, which causes both. Its views are not committed and nothing of release 1.2 is handed over; the chip keeps release 1.1's views in views/release_1_1/. The record is runs/10_eco_marker.rst.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is **not signed off**. The marker is specified (doc/interface.rst, doc/specification.rst), its RTL, model, case and bench changes are patches in eco/ that make applies to a copy of the sources, and the patched copy passes the function checks in CI. The ECO's layout at commit 3905d27, built in the working build (run 10b), passed 28 of sign-off's checks, among them slack (setup +0.283 ns, hold +0.040 ns), `frozen` with its `except` list, equivalence, gate-level simulation, crossings, DRC with the kit's extra and density rules, and LVS. It misses two of its own targets: `nets_rerouted` is 2,260 against the goal of 1,200, set before the first routed run, and the worst setup path into `record_data` is 26.8 ps below release 1.1's on sign-off's parasitics, where 10 ps is allowed. Both come from the router laying start wires again around the new ones. The ECO's views are not committed, so `rebuilt` fails too, and nothing of release 1.2 is handed over: the chip keeps release 1.1's views in views/release_1_1/. On the same working build release 1.1 gave SIGNOFF PASS again with signoff 1.6d, with every figure as in run 09. The record is runs/10_eco_marker.rst.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
@@ -58,7 +58,7 @@ Closed:
 - release 1.2 so far: the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, and the off-grid clock-to-output check in `check_views`
 
 Open:
-- release 1.2 (the level-end marker ECO): `nets_rerouted` 2,285 against its goal of 1,200, and the record path 35 ps slower than release 1.1's against a bound of 10 ps, both from start wires that the detailed router lays again around the new ones (runs/10_eco_marker.rst); the full sign-off run of hog_detector_eco, the release run, a fresh clone's `make signoff` with both configurations and the own checks on the ECO's layout are not done, and the ECO's views are not committed
+- release 1.2 (the level-end marker ECO): `nets_rerouted` 2,260 against its goal of 1,200, and the record path 26.8 ps below release 1.1's against a bound of 10 ps, both from start wires that the detailed router lays again around the new ones (runs/10_eco_marker.rst); its views are not committed and runs/signoff.csv has no row for it, so `rebuilt` and `record` fail and `check_views` and `check_path_report` cannot pass; the release run and a fresh clone's `make signoff` with both configurations were not run
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
 - a `--release` run leaves out the kit's extra DRC rules, among them the fill widths and fill-to-fill spacings, which only `make signoff` checks
