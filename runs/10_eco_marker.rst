@@ -11,7 +11,7 @@ The working build was made from an empty folder in this session, at commit 2760a
 Function
 --------
 
-The patched copy, with the marker on in every bench run that can carry it, passed the function checks in CI (``make ci`` in a fresh clone of commit 1ba55df): lock, design, bench (16 of 16 items), coverage and mutants, for release 1.1 and for the patched copy alike, in 15 min 6 s with the release 1.1 flow running beside it on the same machine. doc/verification.rst gives the marker's tests and figures (cycles per strip 990 with the marker on, 100% lines and 98.9% branches, 27 of 30 and 16 of 20 mutants caught).
+The patched copy, with the marker on in every bench run that can carry it, passed the function checks in CI (``make ci`` in a fresh clone of commit 1ba55df): lock, design, bench (16 of 16 items), coverage and mutants, for release 1.1 and for the patched copy alike, in 15 min 6 s with the release 1.1 flow running beside it on the same machine, and again in 13 min 17 s in a fresh clone of commit 436d7e5. doc/verification.rst gives the marker's tests and figures (cycles per strip 990 with the marker on, 100% lines and 98.9% branches, 27 of 30 and 16 of 20 mutants caught).
 
 Patch
 -----
