@@ -82,38 +82,55 @@ $(ECO)/patched.odb: $(call stamp,eco_patch,$(STAMPS)/eco_diff $(STAMPS)/final $(
 	@cat $(ECO)/plan/plan.txt | head -n 9
 
 # PLACEMENT
+# The new cells keep off the start's routed Metal1 and need a free Metal2 landing above each pin (eco/pin_access.py).
+# A net that only lost pins keeps its wires (eco/route_nets.py); every other net whose pins changed is routed again.
+ECO_PLACE_TOOLS := eco/eco_place.tcl eco/wire_blockages.py eco/pin_access.tcl eco/pin_access.py eco/def_wires.py eco/route_nets.py
 eco_place: $(ECO)/placed.odb
-$(ECO)/placed.odb: $(call stamp,eco_place,$(STAMPS)/eco_patch $(ECO)/patched.odb $(BUILD)/final_unfilled.def eco/eco_place.tcl eco/wire_blockages.py $(KIT_SETTINGS),OPENROAD PYTHON)
+$(ECO)/placed.odb $(ECO)/placed.def $(ECO)/route_nets.txt &: $(call stamp,eco_place,$(STAMPS)/eco_patch $(ECO)/patched.odb $(ECO)/patched.net $(ECO)/start.net $(ECO)/touched_nets.txt $(BUILD)/final_unfilled.def $(ECO_PLACE_TOOLS) $(KIT_SETTINGS),OPENROAD PYTHON)
 	$(PYTHON) eco/wire_blockages.py $(BUILD)/final_unfilled.def $(ECO)/start_wires.txt
-	$(call run_stage,eco_place,WIRE_BLOCKAGES=$(ECO)/start_wires.txt $(OPENROAD) eco/eco_place.tcl)
+	$(PYTHON) eco/route_nets.py $(ECO)/start.net $(ECO)/patched.net $(ECO)/touched_nets.txt $(ECO)/route_nets.txt $(ECO)/kept_nets.txt
+	$(call run_stage,eco_place,PYTHON=$(PYTHON) WIRE_BLOCKAGES=$(ECO)/start_wires.txt $(OPENROAD) eco/eco_place.tcl)
 
-# ROUTING
-# Only the nets whose pins changed are routed again, on the detailed router's 8 threads.
+# HELD ROUTE
+# Only the listed nets are routed, in a scratch database where every other net's wires are special wires that the
+# routers cannot move (eco/held_route.tcl, on the detailed router's 8 threads); their wiring and any antenna diodes
+# are spliced into the edited DEF, which becomes the stage's database.
+# $(call held_route,NAME,EDITED_DEF,NETS,DATABASE)
+ECO_HELD_TOOLS := eco/held_route.sh eco/held_route.tcl eco/splice_def.py eco/def_wires.py eco/load_def.tcl
+define held_route
+	BUILD=$(BUILD) ROUTE_OPENROAD="$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD))" eco/held_route.sh $(1) $(2) $(3)
+	$(call run_stage,$(1)_splice,$(PYTHON) eco/splice_def.py $(2) $(ECO)/held/$(1)_routed.def $(ECO)/held/$(1)_routed.def.nets $(ECO)/held/$(1)_spliced.def)
+	$(call run_stage,$(1)_load,HELD_NAME=$(1) HELD_DEF=$(ECO)/held/$(1)_spliced.def HELD_DB=$(4) $(OPENROAD) eco/load_def.tcl)
+	@cat $(ECO)/reports/$(1)_summary.txt
+endef
+
 eco_route: $(ECO)/routed.odb
-$(ECO)/routed.odb: $(call stamp,eco_route,$(STAMPS)/eco_place $(ECO)/placed.odb eco/eco_route.tcl $(KIT_SETTINGS),OPENROAD ROUTE_THREADS)
-	$(call run_stage,eco_route,$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_route.tcl)
-	@cat $(ECO)/reports/route_summary.txt
+$(ECO)/routed.odb: $(call stamp,eco_route,$(STAMPS)/eco_place $(ECO)/placed.def $(ECO)/route_nets.txt $(ECO_HELD_TOOLS) $(KIT_SETTINGS),OPENROAD PYTHON ROUTE_THREADS)
+	$(call held_route,route,$(ECO)/placed.def,$(ECO)/route_nets.txt,$@)
 
 .PHONY: eco_diff eco_patch eco_place eco_route
 
 # REPAIR
-# The routed ECO is extracted by the flow's own script and repaired against both corners. A second round repeats the
-# repair on the first round's routed and extracted result, whose new wires the first round could only estimate.
+# The routed ECO is extracted by the flow's own script and repaired against both corners; the nets whose pins,
+# cells or places changed are then routed again by the held route. A second round repeats the repair on the first
+# round's routed and extracted result, whose new wires the first round could only estimate.
 $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef &: $(call stamp,eco_extract,$(STAMPS)/eco_route $(ECO)/routed.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,eco_extract,BUILD=$(ECO) STAGE=routed $(OPENROAD) flow/extract.tcl)
 
 ECO_SETUP_MARGIN_FIRST := 0.25
 ECO_SETUP_MARGIN_SECOND := 0.36
-ECO_REPAIR_INPUTS := eco/eco_repair.tcl eco/wire_blockages.py $(ECO)/start.net $(KIT_SETTINGS) $(SDC)
-$(ECO)/repaired.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD ROUTE_THREADS ECO_SETUP_MARGIN_FIRST)
-	$(call run_stage,eco_repair,PYTHON=$(PYTHON) REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+ECO_REPAIR_INPUTS := eco/eco_repair.tcl eco/wire_blockages.py eco/pin_access.tcl eco/pin_access.py $(ECO_HELD_TOOLS) $(ECO)/start.net $(KIT_SETTINGS) $(SDC)
+$(ECO)/repaired.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD PYTHON ROUTE_THREADS ECO_SETUP_MARGIN_FIRST)
+	$(call run_stage,eco_repair,PYTHON=$(PYTHON) REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) $(OPENROAD) eco/eco_repair.tcl)
+	$(call held_route,repaired_route,$(ECO)/repaired_edit.def,$(ECO)/repaired_route_nets.txt,$@)
 
 $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef &: $(call stamp,eco_extract_repaired,$(STAMPS)/eco_repair $(ECO)/repaired.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,eco_extract_repaired,BUILD=$(ECO) STAGE=repaired $(OPENROAD) flow/extract.tcl)
 
 eco_repair: $(ECO)/eco.odb
-$(ECO)/eco.odb: $(call stamp,eco_repair_again,$(STAMPS)/eco_repair $(STAMPS)/eco_extract_repaired $(ECO)/repaired.odb $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD ROUTE_THREADS ECO_SETUP_MARGIN_SECOND)
-	$(call run_stage,eco_repair_again,PYTHON=$(PYTHON) REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) $(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD)) eco/eco_repair.tcl)
+$(ECO)/eco.odb: $(call stamp,eco_repair_again,$(STAMPS)/eco_repair $(STAMPS)/eco_extract_repaired $(ECO)/repaired.odb $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD PYTHON ROUTE_THREADS ECO_SETUP_MARGIN_SECOND)
+	$(call run_stage,eco_repair_again,PYTHON=$(PYTHON) REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) $(OPENROAD) eco/eco_repair.tcl)
+	$(call held_route,eco_route,$(ECO)/eco_edit.def,$(ECO)/eco_route_nets.txt,$@)
 
 # FINAL VIEWS
 # The flow's final script on the repaired ECO database gives the same files as for the release, under $(ECO).

@@ -1,5 +1,7 @@
 source flow/setup.tcl
 
+source eco/pin_access.tcl
+
 set eco $build/eco
 read_db $eco/patched.odb
 read_libraries
@@ -87,8 +89,10 @@ foreach inst $new_cells {
 # LEGALIZATION
 # Every start cell is locked while the new cells find free sites, and gets its own status back afterwards.
 set statuses {}
+set unchanged {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] < 0} {
+    dict set unchanged [$inst getName] [cell_state $inst]
     dict set statuses $inst [$inst getPlacementStatus]
     if {![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
@@ -106,6 +110,9 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "placement: [llength $blockages] blockages over routed Metal1"
 detailed_placement
+# The router keeps every other wire where it is, so a new cell also needs a free landing on Metal2 above each pin
+# (eco/pin_access.py). A cell without one gets a blockage over its site and is legalized again, up to eight times.
+set access [place_with_pin_access $eco/placed_access $unchanged $eco/route_nets.txt]
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -132,11 +139,12 @@ foreach inst $new_cells {
 puts [format "placement: %d new cells, mean distance from their centroid %.1f um, largest %.1f um" \
   [llength $new_cells] [expr {$total / max(1, [llength $new_cells])}] $worst]
 
-# FILLERS BACK
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill cells come back in the final stage; the held route reads the placed cells from the DEF.
 check_placement -verbose
 global_connect
 check_supplies
 check_macros
 
 write_db $eco/placed.odb
+write_def $eco/placed.def
+puts "placement: $access new cells without a free Metal2 landing"

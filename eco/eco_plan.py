@@ -136,6 +136,7 @@ def main():
     edits.reuse_trees()
     edits.stitch(chain_summary, chain_order)
     edits.sweep()
+    edits.keep_twins()
     edits.write(folder)
 
 
@@ -503,6 +504,74 @@ class Edits:
             elif (inst, pin) in self.loads.get(net, []):
                 self.loads[net].remove((inst, pin))
 
+    # TWINS
+    # A removed cell whose output fed exactly the endpoints that one new cell of the same master now feeds stays in
+    # place with that new cell's inputs, and the new cell is not added: its endpoints keep their net and wires, and
+    # neither a new net nor a removed one is left behind.
+    def keep_twins(self):
+        plan = self.plan
+        reasons = self.reasons.get("removed", {})
+        masters = dict(self.cells)
+        outputs = {}
+        for net, driver in self.drivers.items():
+            if driver and driver[0] in masters:
+                outputs.setdefault(driver[0], []).append((driver[1], net))
+        candidates = {}
+        for name, pins in outputs.items():
+            if len(pins) == 1 and not name.startswith("eco_tie_"):
+                pin, net = pins[0]
+                key = (masters[name], pin, frozenset(self.loads.get(net, [])))
+                candidates.setdefault(key, []).append(name)
+        self.kept_twins = 0
+        for inst in list(self.remove):
+            if reasons.get(inst) != "drives nothing after the patch":
+                continue
+            cell = plan.db.insts[inst]
+            pins = [(pin, net) for pin, (direction, net) in cell.pins.items() if direction == "OUTPUT" and net]
+            if len(pins) != 1:
+                continue
+            pin, old_net = pins[0]
+            loads = frozenset(plan.db.loads.get(old_net, []))
+            found = candidates.get((cell.master, pin, loads))
+            if not loads or not found:
+                continue
+            if self.keep_twin(inst, pin, old_net, found[-1], loads):
+                found.pop()
+                self.kept_twins += 1
+
+    def keep_twin(self, inst, pin, old_net, twin, loads):
+        plan = self.plan
+        new_net = next(net for net, driver in self.drivers.items() if driver == (twin, pin))
+        if any((i, p) not in self.disconnect or (i, p, new_net) not in self.connect for i, p in loads):
+            return False
+        # The endpoints go back to the old net.
+        for i, p in loads:
+            self.disconnect.remove((i, p))
+            self.connect.remove((i, p, new_net))
+            self.reasons.pop((i, p), None)
+            self.loads[new_net].remove((i, p))
+            self.loads.setdefault(old_net, []).append((i, p))
+        # The kept cell reads what the twin read.
+        for entry in [c for c in self.connect if c[0] == twin]:
+            self.connect.remove(entry)
+            _, twin_pin, net = entry
+            if twin_pin == pin:
+                continue
+            self.loads[net].remove((twin, twin_pin))
+            self.loads[net].append((inst, twin_pin))
+            if plan.db.insts[inst].pins[twin_pin][1] != net:
+                self.disconnect.append((inst, twin_pin))
+                self.connect.append((inst, twin_pin, net))
+        self.cells.remove((twin, plan.db.insts[inst].master))
+        self.nets.remove(new_net)
+        del self.drivers[new_net]
+        self.loads.pop(new_net, None)
+        self.drivers[old_net] = (inst, pin)
+        self.layout.place.pop(twin, None)
+        self.remove.remove(inst)
+        del self.reasons["removed"][inst]
+        return True
+
     # SCAN CHAINS
     # New flops go into a chain of their clock after one of the nearest chain flops, never after a chain's last
     # flop, preferring the shorter chain. A flop whose chain neighbour changed takes its scan input from the net
@@ -640,6 +709,7 @@ class Edits:
             channel.write(f"  new registers          {len(self.patch.new_registers)}\n")
             channel.write(f"  tie cells              {self.ties}\n")
             channel.write(f"cells removed            {len(self.remove)}\n")
+            channel.write(f"removed cells kept       {self.kept_twins}, each in place of a new twin\n")
             channel.write(f"endpoint pins rewired    {len([r for r in self.reasons if r != 'removed'])}\n")
             channel.write(f"reused database nets     {len(self.layout.choice)}\n")
             channel.write(f"reused buffer trees      {self.reused_trees}, keeping {self.kept_endpoints} endpoints on their nets\n")

@@ -1,19 +1,17 @@
 source flow/setup.tcl
+source eco/pin_access.tcl
 
 # One round of repair: REPAIR_FROM is the database that it reads with its extraction (routed or repaired), REPAIR_TO
-# the one that it writes. The second round starts from the first one's routed result, whose wires the first round
-# could only estimate.
+# the stem of what it writes: the edited DEF and the nets whose pins changed, which eco/held_route.tcl then routes.
+# The second round starts from the first one's routed result, whose wires the first round could only estimate.
 set eco $build/eco
 set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
-set drc_report $eco/reports/${to}_drc.rpt
 read_db $eco/$from.odb
 read_libraries
 
-# Fill cells make way for repair, and the incremental global route must see every later edit. Both come ahead of
-# the first timing update, since a netlist edit after it leaves the parasitics inconsistent (EST-0104).
+# Fill cells make way for repair, ahead of the first timing update.
 remove_fillers
-global_route -start_incremental
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -70,24 +68,54 @@ foreach inst [$block getInsts] {
 }
 puts "start cells kept in place: [llength $kept] of [llength [$block getInsts]]"
 
-# Each net's pins, for the nets to route again.
+# Each net's pins, with their cells' masters and places, for the nets to route again: a net whose cell was resized
+# or moved is routed again too.
 proc net_pins {} {
   set pins {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set entry [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set entry [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      string cat [$inst getName] / [[$iterm getMTerm] getName] " " [cell_state $inst]
+    }]
     dict set pins [$net getName] [lsort $entry]
   }
   return $pins
 }
+set unchanged {}
+foreach inst [$block getInsts] {
+  dict set unchanged [$inst getName] [cell_state $inst]
+}
+
+# The nets and cells before any edit of this round.
+set pins_before [net_pins]
+set cells_before [llength [$block getInsts]]
+
+# ANTENNAS
+# A net that kept its wires while losing pins can break an antenna rule. Diodes join such nets, which are then
+# routed again with the rest; the held route repairs the antennas of the nets that it lays. This comes before any
+# other edit, since the check reads the routed wires and a net that repair adds has none.
+set diodes_before [llength [$block getInsts]]
+if {[check_antennas -report_file $eco/reports/${to}_start_antennas.txt]} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+puts "antenna diodes on the incoming wires: [expr {[llength [$block getInsts]] - $diodes_before}]"
 
 # REPAIR
 # Slew and capacitance, then hold, then setup against the extracted corners, with the release's margins. Setup
 # repair removes no buffer, since every buffer of the start database stays.
-set pins_before [net_pins]
-set cells_before [llength [$block getInsts]]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.04
 # The second round repairs setup to 0.36 ns, above release 1.1's worst slack of 0.342 ns, so that no path that the
@@ -138,7 +166,8 @@ foreach inst $kept {
     $inst setPlacementStatus LOCKED
   }
 }
-# Repair cells keep off the routed Metal1 wiring, as the patch's cells do (eco/eco_place.tcl).
+# Repair cells keep off the routed Metal1 wiring, as the patch's cells do (eco/eco_place.tcl), and need a free
+# Metal2 landing above each pin (eco/pin_access.tcl).
 write_def $eco/${to}_wires.def
 exec $::env(PYTHON) eco/wire_blockages.py $eco/${to}_wires.def $eco/${to}_wires.txt
 set blockages {}
@@ -149,74 +178,46 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 detailed_placement
+file delete $eco/${to}_wires.def
+
+# NETS TO ROUTE
+# Every net whose pins, or whose cells' masters or places, changed. The list is written before the pin access
+# rounds, which judge against the wires of every other net, and again after them.
+proc changed_nets {} {
+  set names {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc write_list {path names} {
+  set channel [open $path w]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
+}
+write_list $eco/${to}_route_nets.txt [changed_nets]
+set access [place_with_pin_access $eco/${to}_access $unchanged $eco/${to}_route_nets.txt]
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
-file delete $eco/${to}_wires.def
-check_placement -verbose
-
-# ROUTING
-# The nets whose pins changed are made again under their names, as in the ECO's routing, so that the incremental
-# global route takes them.
-set touched 0
-dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  set type [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  foreach bterm $bterms {
-    $bterm connect $net
-  }
-  incr touched
-}
-global_route -end_incremental -congestion_report_file $eco/reports/${to}_congestion.rpt
-
-set route_options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_options
-
-# ANTENNAS
-# A diode needs a new route of its net, so each round of repair is followed by another detailed route.
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_options
-}
-set antennas [check_antennas -report_file $eco/reports/${to}_antennas.txt]
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
+check_placement -verbose
+set touched [changed_nets]
+write_list $eco/${to}_route_nets.txt $touched
 global_connect
-
-# EXIT CHECKS
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-set markers 0
-if {[file exists $drc_report]} {
-  set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
-}
 check_supplies
 check_macros
 
-# The final stage of the flow takes it from here: fill cells, the unfilled views and the extracted corners.
-write_db $eco/$to.odb
+# The held route takes it from here (eco/held_route.tcl), and the final stage of the flow after the last round.
+write_def $eco/${to}_edit.def
 
-puts $summary [format "cells added %d, nets routed again %d, DRC markers %d, antenna violations %d" \
-  [expr {[llength [$block getInsts]] - $cells_before}] $touched $markers $antennas]
+puts $summary [format "cells added %d, nets to route again %d, cells without a free Metal2 landing %d" \
+  [expr {[llength [$block getInsts]] - $cells_before}] [llength $touched] $access]
 close $summary
 puts [exec cat $eco/reports/${to}_summary.txt]

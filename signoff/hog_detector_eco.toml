@@ -119,37 +119,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "placement: the start cells listed first are those that the patch removes, each one logic that drives nothing once the changed endpoints take their new cones, or a buffer or hold cell of a tree that no longer feeds anything (eco/plan's removed list); every other start cell keeps its place. clock_tree: the flops listed last are the 24 scan flops that the patch adds (the marker unit with its synchronizer, the marker record and select registers, and the ring stop's CONTROL bit 1), which join the existing tree at leaves of the clock gates or ports that the patched RTL names; the tree's own cells are unchanged"
 # BEGIN except, written by eco/frozen_except.py from the patch plan (make eco_frozen)
 except = [
-  # placement: the 233 start cells that the patch removes
-  "_23075_", "_28330_", "_28407_", "_28413_", "_28414_", "_28415_", "_28607_", "_28633_",
-  "_28653_", "_28674_", "_28693_", "_28715_", "_28737_", "_28757_", "_28777_", "_28797_",
-  "_28817_", "_28839_", "_28857_", "_28877_", "_28895_", "_28915_", "_28935_", "_28954_",
-  "_28974_", "_28992_", "_29010_", "_29030_", "_29048_", "_29068_", "_29088_", "_29106_",
-  "_29126_", "_29146_", "_29166_", "_29186_", "_29205_", "_29224_", "_29244_", "_29263_",
-  "_29282_", "_29300_", "_29322_", "_29341_", "_29361_", "_29381_", "_29401_", "_29419_",
-  "_29439_", "_29459_", "_29479_", "_29499_", "_29519_", "_29539_", "_29559_", "_29581_",
-  "_29600_", "_29618_", "_29638_", "_29656_", "_29676_", "_29698_", "_29718_", "_29736_",
-  "_29756_", "_29776_", "_29794_", "_29814_", "_29836_", "_30855_", "_31892_", "_31918_",
-  "_31922_", "_31925_", "_31928_", "_31929_", "_31930_", "_31972_", "_43147_", "_43238_",
-  "_43894_", "_45814_", "_45819_", "_45823_", "_45827_", "_45862_", "_45867_", "_45873_",
-  "_45881_", "_45889_", "_45895_", "_45899_", "_45906_", "_45916_", "_45918_", "_45928_",
-  "_45936_", "_45940_", "_45950_", "_45952_", "_45953_", "_45957_", "_45981_", "_45985_",
-  "_45995_", "place19087", "place19078", "place20686", "place20691", "place20692", "place20709", "place20719",
-  "place20720", "place20761", "place20762", "place20783", "place20785", "place20797", "place20798", "hold23004",
-  "hold23082", "hold23160", "hold23205", "_23062_", "_23074_", "_28329_", "_28406_", "_28410_",
-  "_28412_", "_28654_", "_28675_", "_28694_", "_28716_", "_28878_", "_29031_", "_29460_",
-  "_29657_", "_29737_", "_30854_", "_31909_", "_31917_", "_31920_", "_31921_", "_31924_",
-  "_45813_", "_45818_", "_45826_", "_45872_", "_45888_", "_45984_", "place18847", "_23032_",
-  "_23041_", "_23061_", "_23065_", "_23073_", "_28308_", "_28328_", "_28347_", "_28405_",
-  "_28411_", "_30853_", "_31916_", "_31927_", "_43237_", "_23031_", "_23040_", "_23050_",
-  "_23060_", "_23064_", "_23072_", "_28307_", "_28327_", "_28337_", "_28338_", "_28346_",
-  "_28404_", "_31906_", "_43236_", "_23039_", "_23048_", "_23049_", "_23055_", "_23059_",
-  "_23063_", "_23071_", "_28278_", "_28306_", "_28317_", "_28322_", "_28326_", "_28334_",
-  "_28336_", "_28341_", "_28342_", "_28343_", "_28345_", "_28403_", "_31905_", "_43235_",
-  "_23047_", "_23054_", "_23058_", "_23070_", "_28291_", "_28305_", "_28312_", "_28316_",
-  "_28318_", "_28319_", "_28321_", "_28323_", "_28325_", "_28340_", "_31904_", "place19579",
-  "_23053_", "_23057_", "_28304_", "_28309_", "_28310_", "_28311_", "_28313_", "_28314_",
-  "_28315_", "_28320_", "_23052_", "_23056_", "_23036_", "_23038_", "_23035_", "_23037_",
-  "place20333",
+  # placement: the 136 start cells that the patch removes
+  "_28407_", "_30855_", "_43238_", "_45895_", "_45916_", "_45940_", "_45952_", "_45995_",
+  "place19087", "place19078", "place20686", "place20691", "place20692", "place20709", "place20719", "place20720",
+  "place20761", "place20762", "place20783", "place20785", "place20797", "place20798", "hold23004", "hold23082",
+  "hold23160", "hold23205", "_23062_", "_23074_", "_28329_", "_28406_", "_28410_", "_28412_",
+  "_28654_", "_28675_", "_28694_", "_28716_", "_28878_", "_29031_", "_29460_", "_29657_",
+  "_29737_", "_30854_", "_31909_", "_31917_", "_31920_", "_31921_", "_31924_", "_45813_",
+  "_45818_", "_45826_", "_45872_", "_45888_", "_45984_", "place18847", "_23032_", "_23041_",
+  "_23061_", "_23065_", "_23073_", "_28308_", "_28328_", "_28347_", "_28405_", "_28411_",
+  "_30853_", "_31916_", "_31927_", "_43237_", "_23031_", "_23040_", "_23050_", "_23060_",
+  "_23064_", "_23072_", "_28307_", "_28327_", "_28337_", "_28338_", "_28346_", "_28404_",
+  "_31906_", "_43236_", "_23039_", "_23048_", "_23049_", "_23055_", "_23059_", "_23063_",
+  "_23071_", "_28278_", "_28306_", "_28317_", "_28322_", "_28326_", "_28334_", "_28336_",
+  "_28341_", "_28342_", "_28343_", "_28345_", "_28403_", "_31905_", "_43235_", "_23047_",
+  "_23054_", "_23058_", "_23070_", "_28291_", "_28305_", "_28312_", "_28316_", "_28318_",
+  "_28319_", "_28321_", "_28323_", "_28325_", "_28340_", "_31904_", "place19579", "_23053_",
+  "_23057_", "_28304_", "_28309_", "_28310_", "_28311_", "_28313_", "_28314_", "_28315_",
+  "_28320_", "_23052_", "_23056_", "_23036_", "_23038_", "_23035_", "_23037_", "place20333",
   # clock_tree: the 24 scan flops that the patch adds
   "marker_due$_DFFE_PN0P_", "marker_record[0]$_DFFE_PN0P_", "marker_record[10]$_DFFE_PN0P_", "marker_record[11]$_DFFE_PN0P_",
   "marker_record[12]$_DFFE_PN0P_", "marker_record[13]$_DFFE_PN0P_", "marker_record[1]$_DFFE_PN0P_", "marker_record[2]$_DFFE_PN0P_",

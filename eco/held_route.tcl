@@ -1,0 +1,189 @@
+source flow/setup.tcl
+
+# HELD ROUTE
+# The detailed router rips up and lays again any net near a new wire, and neither the FIXED wire type nor
+# dont_touch stops it. So the ECO routes in a scratch database read from the DEF of the edited database: every net
+# that keeps its wires becomes a special net whose shapes are special wires, which the routers route around and never
+# move, and only the listed nets are laid. eco/splice_def.py then takes their wiring, and any antenna diodes, back
+# into the edited DEF.
+#   HELD_DEF     the edited database's DEF, without fill cells
+#   HELD_NETS    the nets to route, one a line; their wires in HELD_DEF are dropped
+#   HELD_ROUTED  the scratch DEF written here, and HELD_ROUTED.nets, the nets routed
+#   HELD_END_ITER, HELD_RELEASE  see ROUTE below
+#   HELD_NAME    the name of the reports under $build/eco/reports
+set eco $build/eco
+set name $::env(HELD_NAME)
+set drc_report $eco/reports/${name}_drc.rpt
+file delete $drc_report
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(HELD_DEF)
+read_libraries
+set block [ord::get_db_block]
+
+set route {}
+set channel [open $::env(HELD_NETS)]
+foreach net_name [split [string trim [read $channel]] \n] {
+  if {$net_name ne ""} {
+    dict set route $net_name 1
+  }
+}
+close $channel
+
+# KEPT WIRES AS SPECIAL WIRES
+set held 0
+set cleared 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {[dict exists $route [$net getName]]} {
+    dict set route [$net getName] 2
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+    continue
+  }
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+set missing [dict keys [dict filter $route value 1]]
+if {[llength $missing]} {
+  error "[llength $missing] nets to route are not in the DEF, such as [lindex $missing 0]"
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets with two pins or more have no wire and are not listed, such as [lindex $unrouted 0]"
+}
+puts "held route: [dict size $route] nets to route ($cleared had wires), $held nets held"
+
+# Every cell stays where it is; antenna diodes find free sites.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# ROUTE
+# With HELD_END_ITER above 0, the route stops after that many iterations. If markers are left there and name kept
+# nets, those nets are written to HELD_RELEASE and no DEF is written: eco/held_route.sh then routes again from the
+# start with them listed too, since a kept net at a marker is one that the new wires need moved. Otherwise the route
+# runs to its end.
+apply_routing_settings
+global_route -congestion_report_file $eco/reports/${name}_congestion.rpt
+set route_options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [regexp -all -line {^violation type:} [exec cat $report]]
+}
+
+set end_iter $::env(HELD_END_ITER)
+if {$end_iter > 0} {
+  detailed_route {*}$route_options -droute_end_iter $end_iter
+  set release {}
+  foreach net_name [marker_nets $drc_report] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "a marker names net $net_name, which is not in the database"
+    }
+    if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend release $net_name
+    }
+  }
+  puts "held route: [count_markers $drc_report] markers after $end_iter iterations, [llength $release] kept nets at them"
+  if {[llength $release]} {
+    set channel [open $::env(HELD_RELEASE) w]
+    foreach net_name $release {
+      puts $channel $net_name
+    }
+    close $channel
+    exit
+  }
+  if {[count_markers $drc_report]} {
+    detailed_route {*}$route_options
+  }
+} else {
+  detailed_route {*}$route_options
+}
+
+# ANTENNAS
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  set before [llength [$block getInsts]]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  incr diodes [expr {[llength [$block getInsts]] - $before}]
+  detailed_route {*}$route_options
+}
+set antennas [check_antennas -report_file $eco/reports/${name}_antennas.txt]
+
+set markers [count_markers $drc_report]
+write_def $::env(HELD_ROUTED)
+set channel [open $::env(HELD_ROUTED).nets w]
+foreach net_name [dict keys $route] {
+  puts $channel $net_name
+}
+close $channel
+set summary [open $eco/reports/${name}_summary.txt w]
+puts $summary "held route: [dict size $route] nets routed, $held nets held, $diodes antenna diodes,\
+  DRC markers $markers, antenna violations $antennas"
+close $summary
+puts [exec cat $eco/reports/${name}_summary.txt]
+if {$markers || $antennas} {
+  error "the held route leaves $markers DRC markers and $antennas antenna violations"
+}
