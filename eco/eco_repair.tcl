@@ -158,13 +158,19 @@ foreach inst $kept {
 puts "resized kept cells: $resized, of which $restored took their old master back"
 
 # LEGALIZATION
-# Only the cells that repair added may move.
+# Only the cells that this round added, and the patch's or earlier repair's cells that it resized, may move. Every
+# other cell is locked, since a cell that legalization shifts takes its nets back to the router.
 set statuses {}
-foreach inst $kept {
-  dict set statuses $inst [$inst getPlacementStatus]
-  if {![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus LOCKED
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || ![dict exists $unchanged $name]} {
+    continue
   }
+  if {![dict exists $start_names $name] && [lindex [dict get $unchanged $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  dict set statuses $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
 }
 # Repair cells keep off the routed Metal1 wiring, as the patch's cells do (eco/eco_place.tcl), and need a free
 # Metal2 landing above each pin (eco/pin_access.tcl).

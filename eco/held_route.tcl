@@ -98,10 +98,10 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTE
-# With HELD_END_ITER above 0, the route stops after that many iterations. If markers are left there and name kept
-# nets, those nets are written to HELD_RELEASE and no DEF is written: eco/held_route.sh then routes again from the
-# start with them listed too, since a kept net at a marker is one that the new wires need moved. Otherwise the route
-# runs to its end.
+# With HELD_END_ITER above 0, the route and each antenna repair stop after that many iterations. If markers are
+# left there with kept nets at them, those nets are written to HELD_RELEASE and no DEF is written: eco/held_route.sh
+# then routes again from the start with them listed too, since a kept net at a marker is one that the new wires need
+# moved. Otherwise the route runs to its end.
 apply_routing_settings
 global_route -congestion_report_file $eco/reports/${name}_congestion.rpt
 set route_options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
@@ -130,12 +130,12 @@ proc count_markers {report} {
   return [regexp -all -line {^violation type:} [exec cat $report]]
 }
 
-set end_iter $::env(HELD_END_ITER)
-if {$end_iter > 0} {
-  detailed_route {*}$route_options -droute_end_iter $end_iter
+# Kept signal nets named by a marker, or, where a marker names only routed and supply nets, those with a shape
+# within 1.5 um of it.
+proc kept_nets_at_markers {report} {
   set release {}
-  foreach net_name [marker_nets $drc_report] {
-    set net [$block findNet $net_name]
+  foreach net_name [marker_nets $report] {
+    set net [$::block findNet $net_name]
     if {$net eq "NULL"} {
       error "a marker names net $net_name, which is not in the database"
     }
@@ -143,7 +143,76 @@ if {$end_iter > 0} {
       lappend release $net_name
     }
   }
-  puts "held route: [count_markers $drc_report] markers after $end_iter iterations, [llength $release] kept nets at them"
+  if {[llength $release] || ![file exists $report]} {
+    return $release
+  }
+  set margin [expr {int(1.5 * [$::block getDbUnitsPerMicron])}]
+  set boxes {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      set dbu [$::block getDbUnitsPerMicron]
+      lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    }
+  }
+  close $channel
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set near 0
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {[$shape xMin] < $x2 && $x1 < [$shape xMax] && [$shape yMin] < $y2 && $y1 < [$shape yMax]} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend release [$net getName]
+    }
+  }
+  return $release
+}
+
+proc route_step {end_iter} {
+  if {$end_iter > 0} {
+    detailed_route {*}$::route_options -droute_end_iter $end_iter
+  } else {
+    detailed_route {*}$::route_options
+  }
+}
+
+# ANTENNAS
+# A diode needs a new route of its net, so each round of repair is followed by another detailed route.
+proc repair_antenna_rounds {end_iter} {
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    set before [llength [$::block getInsts]]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    incr added [expr {[llength [$::block getInsts]] - $before}]
+    route_step $end_iter
+  }
+  return $added
+}
+
+proc release_and_exit {report end_iter} {
+  set release [kept_nets_at_markers $report]
+  puts "held route: [count_markers $report] markers after $end_iter iterations, [llength $release] kept nets at them"
   if {[llength $release]} {
     set channel [open $::env(HELD_RELEASE) w]
     foreach net_name $release {
@@ -152,23 +221,23 @@ if {$end_iter > 0} {
     close $channel
     exit
   }
+}
+
+set end_iter $::env(HELD_END_ITER)
+route_step $end_iter
+set diodes 0
+if {$end_iter > 0} {
   if {[count_markers $drc_report]} {
+    release_and_exit $drc_report $end_iter
+    detailed_route {*}$route_options
+  }
+  set diodes [repair_antenna_rounds $end_iter]
+  if {[count_markers $drc_report]} {
+    release_and_exit $drc_report $end_iter
     detailed_route {*}$route_options
   }
 } else {
-  detailed_route {*}$route_options
-}
-
-# ANTENNAS
-set diodes 0
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  set before [llength [$block getInsts]]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  incr diodes [expr {[llength [$block getInsts]] - $before}]
-  detailed_route {*}$route_options
+  set diodes [repair_antenna_rounds 0]
 }
 set antennas [check_antennas -report_file $eco/reports/${name}_antennas.txt]
 
