@@ -114,3 +114,12 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0, with density
      - 956,660 um2 cells
+   * - 11 marker ECO with held wires
+     - 5f86d72
+     - ECO to GDS with fill, partial sign-off: nets_rerouted 1,108 and cells_added 482 (goals 1,200 and 700) met, routing (157 rule violations) and LVS (4 shorts) failed; record path 52 ps below release 1.1's (bound 10 ps)
+     - +0.290
+     - 0
+     - +0.039
+     - 0
+     - 157 routing rule violations at sign-off; sign-off DRC not run
+     - 2,234,996 um2 with macros, 51%
