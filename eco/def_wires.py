@@ -40,8 +40,8 @@ def via_layers(name):
     return None
 
 
-def shapes(text):
-    """The shapes of one entry's routing."""
+def shapes(text, patches_only=False):
+    """The shapes of one entry's routing, or with patches_only its RECT patches alone."""
     tokens = text.replace("(", " ( ").replace(")", " ) ").split()
     found = []
     index = 0
@@ -75,9 +75,11 @@ def shapes(text):
             elif index < count and tokens[index] == "VIRTUAL":
                 index += 1
             elif index < count and tokens[index] not in ("(", "NEW", ";", "+") and via_layers(tokens[index]):
-                for via_layer in via_layers(tokens[index]):
+                for via_layer in () if patches_only else via_layers(tokens[index]):
                     found.append((via_layer, px - VIA_PAD, py - VIA_PAD, px + VIA_PAD, py + VIA_PAD))
                 index += 1
+        if patches_only:
+            continue
         for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
             if x1 == x2:
                 low, high = (y1, e1), (y2, e2)

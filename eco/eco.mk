@@ -83,22 +83,23 @@ $(ECO)/patched.odb: $(call stamp,eco_patch,$(STAMPS)/eco_diff $(STAMPS)/final $(
 
 # PLACEMENT
 # The new cells keep off the start's routed Metal1 and need a free Metal2 landing above each pin (eco/pin_access.py).
-# A net that only lost pins keeps its wires (eco/route_nets.py); every other net whose pins changed is routed again.
-ECO_PLACE_TOOLS := eco/eco_place.tcl eco/wire_blockages.py eco/pin_access.tcl eco/pin_access.py eco/def_wires.py eco/route_nets.py
+# Every net whose pins changed is routed again, one that only lost pins too: its old wire would keep a stub to each
+# removed pin, whose Metal1 alone is below the minimum area.
+ECO_PLACE_TOOLS := eco/eco_place.tcl eco/wire_blockages.py eco/pin_access.tcl eco/pin_access.py eco/def_wires.py
 eco_place: $(ECO)/placed.odb
 $(ECO)/placed.odb $(ECO)/placed.def $(ECO)/route_nets.txt &: $(call stamp,eco_place,$(STAMPS)/eco_patch $(ECO)/patched.odb $(ECO)/patched.net $(ECO)/start.net $(ECO)/touched_nets.txt $(BUILD)/final_unfilled.def $(ECO_PLACE_TOOLS) $(KIT_SETTINGS),OPENROAD PYTHON)
 	$(PYTHON) eco/wire_blockages.py $(BUILD)/final_unfilled.def $(ECO)/start_wires.txt
-	$(PYTHON) eco/route_nets.py $(ECO)/start.net $(ECO)/patched.net $(ECO)/touched_nets.txt $(ECO)/route_nets.txt $(ECO)/kept_nets.txt
+	cp $(ECO)/touched_nets.txt $(ECO)/route_nets.txt
 	$(call run_stage,eco_place,PYTHON=$(PYTHON) WIRE_BLOCKAGES=$(ECO)/start_wires.txt $(OPENROAD) eco/eco_place.tcl)
 
 # HELD ROUTE
-# Only the listed nets are routed, in a scratch database where every other net's wires are special wires that the
-# routers cannot move (eco/held_route.tcl, on the detailed router's 8 threads); their wiring and any antenna diodes
+# Only the listed nets are routed, in a scratch database where every other net's wires, RECT patches included, are
+# special wires that the routers cannot move (eco/held_route.tcl, on the detailed router's 8 threads); their wiring and any antenna diodes
 # are spliced into the edited DEF, which becomes the stage's database.
 # $(call held_route,NAME,EDITED_DEF,NETS,DATABASE)
-ECO_HELD_TOOLS := eco/held_route.sh eco/held_route.tcl eco/splice_def.py eco/def_wires.py eco/load_def.tcl
+ECO_HELD_TOOLS := eco/held_route.sh eco/held_route.tcl eco/held_patches.py eco/splice_def.py eco/def_wires.py eco/load_def.tcl
 define held_route
-	BUILD=$(BUILD) ROUTE_OPENROAD="$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD))" eco/held_route.sh $(1) $(2) $(3)
+	BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTE_OPENROAD="$(subst -threads 4,-threads $(ROUTE_THREADS),$(OPENROAD))" eco/held_route.sh $(1) $(2) $(3)
 	$(call run_stage,$(1)_splice,$(PYTHON) eco/splice_def.py $(2) $(ECO)/held/$(1)_routed.def $(ECO)/held/$(1)_routed.def.nets $(ECO)/held/$(1)_spliced.def)
 	$(call run_stage,$(1)_load,HELD_NAME=$(1) HELD_DEF=$(ECO)/held/$(1)_spliced.def HELD_DB=$(4) $(OPENROAD) eco/load_def.tcl)
 	@cat $(ECO)/reports/$(1)_summary.txt
@@ -119,17 +120,20 @@ $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef &: $(call stamp,eco_extract,$(ST
 
 ECO_SETUP_MARGIN_FIRST := 0.25
 ECO_SETUP_MARGIN_SECOND := 0.36
+# The worst path into the record data is worked until its estimated slack reaches 0.40 ns: release 1.1's 0.342 ns
+# and the 58 ps by which run 11's final extraction read it slower than its last repair's estimate.
+ECO_RECORD_SLACK := 0.40
 ECO_REPAIR_INPUTS := eco/eco_repair.tcl eco/wire_blockages.py eco/pin_access.tcl eco/pin_access.py $(ECO_HELD_TOOLS) $(ECO)/start.net $(KIT_SETTINGS) $(SDC)
-$(ECO)/repaired.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD PYTHON ROUTE_THREADS ECO_SETUP_MARGIN_FIRST)
-	$(call run_stage,eco_repair,PYTHON=$(PYTHON) REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) $(OPENROAD) eco/eco_repair.tcl)
+$(ECO)/repaired.odb: $(call stamp,eco_repair,$(STAMPS)/eco_route $(STAMPS)/eco_extract $(ECO)/routed.odb $(ECO)/routed_slow.spef $(ECO)/routed_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD PYTHON ROUTE_THREADS ECO_SETUP_MARGIN_FIRST ECO_RECORD_SLACK)
+	$(call run_stage,eco_repair,PYTHON=$(PYTHON) REPAIR_FROM=routed REPAIR_TO=repaired REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_FIRST) REPAIR_RECORD_SLACK=$(ECO_RECORD_SLACK) $(OPENROAD) eco/eco_repair.tcl)
 	$(call held_route,repaired_route,$(ECO)/repaired_edit.def,$(ECO)/repaired_route_nets.txt,$@)
 
 $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef &: $(call stamp,eco_extract_repaired,$(STAMPS)/eco_repair $(ECO)/repaired.odb flow/extract.tcl $(KIT_SETTINGS),OPENROAD)
 	$(call run_stage,eco_extract_repaired,BUILD=$(ECO) STAGE=repaired $(OPENROAD) flow/extract.tcl)
 
 eco_repair: $(ECO)/eco.odb
-$(ECO)/eco.odb: $(call stamp,eco_repair_again,$(STAMPS)/eco_repair $(STAMPS)/eco_extract_repaired $(ECO)/repaired.odb $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD PYTHON ROUTE_THREADS ECO_SETUP_MARGIN_SECOND)
-	$(call run_stage,eco_repair_again,PYTHON=$(PYTHON) REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) $(OPENROAD) eco/eco_repair.tcl)
+$(ECO)/eco.odb: $(call stamp,eco_repair_again,$(STAMPS)/eco_repair $(STAMPS)/eco_extract_repaired $(ECO)/repaired.odb $(ECO)/repaired_slow.spef $(ECO)/repaired_fast.spef $(ECO_REPAIR_INPUTS),OPENROAD PYTHON ROUTE_THREADS ECO_SETUP_MARGIN_SECOND ECO_RECORD_SLACK)
+	$(call run_stage,eco_repair_again,PYTHON=$(PYTHON) REPAIR_FROM=repaired REPAIR_TO=eco REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN_SECOND) REPAIR_RECORD_SLACK=$(ECO_RECORD_SLACK) $(OPENROAD) eco/eco_repair.tcl)
 	$(call held_route,eco_route,$(ECO)/eco_edit.def,$(ECO)/eco_route_nets.txt,$@)
 
 # FINAL VIEWS

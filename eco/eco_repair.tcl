@@ -123,6 +123,46 @@ repair_timing -hold -hold_margin 0.04
 set setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
+# RECORD DATA PATH
+# The worst path into the registered record data runs through start cells of one drive strength that drive long
+# wires (in run 11 a nand3_1 into 70 fF and an a22oi_1 into 98 fF, with output slews of 0.97 and 1.35 ns), so a few
+# femtofarads of coupling from the patch's wires moved it by tens of picoseconds, and the resizer's own rebuffering
+# fails on them (RSZ-0075). While that path's slack is below REPAIR_RECORD_SLACK, each driver on it with an output
+# slew above 0.6 ns gets a buffer that takes all of its loads; the start cells keep their masters and places. The
+# marker adds no logic to the path, and the buffers are timing repair cells like those above.
+set record_pins [get_pins {record_data*/D}]
+if {[llength $record_pins] != 64} {
+  error "[llength $record_pins] record data registers, 64 expected"
+}
+set record_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to $record_pins] 0]
+  set slack [expr {1e9 * [$path slack]}]
+  if {$slack >= $::env(REPAIR_RECORD_SLACK)} {
+    break
+  }
+  set slow {}
+  foreach pin [[$path path] pins] {
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.6} {
+      lappend slow $pin
+    }
+  }
+  puts [format "record data path, pass %d: slack %+.3f ns, %d drivers with an output slew above 0.6 ns" \
+    $pass $slack [llength $slow]]
+  if {![llength $slow]} {
+    break
+  }
+  foreach pin $slow {
+    incr record_buffers
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+      -location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+      -buffer_name ${to}_record_buffer_$record_buffers -net_name ${to}_record_net_$record_buffers
+  }
+}
+set path [lindex [find_timing_paths -path_delay max -scenes slow -to $record_pins] 0]
+puts $summary [format "record data path: %d buffers, estimated slack %+.3f ns" $record_buffers [expr {1e9 * [$path slack]}]]
+
 # RESIZED CELLS
 # A kept cell whose new master reaches into another kept cell takes its old master back.
 set rows {}

@@ -8,6 +8,7 @@ source flow/setup.tcl
 # into the edited DEF.
 #   HELD_DEF     the edited database's DEF, without fill cells
 #   HELD_NETS    the nets to route, one a line; their wires in HELD_DEF are dropped
+#   HELD_PATCHES the RECT patches of HELD_DEF's nets (eco/held_patches.py)
 #   HELD_ROUTED  the scratch DEF written here, and HELD_ROUTED.nets, the nets routed
 #   HELD_END_ITER, HELD_RELEASE  see ROUTE below
 #   HELD_NAME    the name of the reports under $build/eco/reports
@@ -81,6 +82,27 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
+# The wire paths leave out the router's RECT patches, which eco/held_patches.py lists from the same DEF.
+set tech [ord::get_db_tech]
+set patches 0
+set channel [open $::env(HELD_PATCHES)]
+while {[gets $channel line] >= 0} {
+  lassign [split $line " "] net_name layer_name x1 y1 x2 y2
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "a RECT patch names net $net_name, which is not in the DEF"
+  }
+  if {![$net isSpecial]} {
+    continue
+  }
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "a RECT patch of $net_name is on layer $layer_name, which the kit does not have"
+  }
+  odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+close $channel
 set missing [dict keys [dict filter $route value 1]]
 if {[llength $missing]} {
   error "[llength $missing] nets to route are not in the DEF, such as [lindex $missing 0]"
@@ -88,7 +110,7 @@ if {[llength $missing]} {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets with two pins or more have no wire and are not listed, such as [lindex $unrouted 0]"
 }
-puts "held route: [dict size $route] nets to route ($cleared had wires), $held nets held"
+puts "held route: [dict size $route] nets to route ($cleared had wires), $held nets held with $patches RECT patches"
 
 # Every cell stays where it is; antenna diodes find free sites.
 foreach inst [$block getInsts] {
