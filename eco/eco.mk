@@ -157,6 +157,19 @@ $(ECO)/reports/record_data_timing.txt: $(call stamp,eco_timing,$(STAMPS)/final $
 
 .PHONY: eco_timing
 
+# NON-DEFAULT SPACING
+# How close the new wires come to held wires of the clock trunks' non-default rule, which the held route and
+# sign-off's routing check hold only to the LEF's spacing (eco/ndr_spacing.py), and the same measure on release 1.1,
+# whose router held the rules itself.
+eco_ndr_spacing: $(ECO)/reports/ndr_spacing.txt $(BUILD)/reports/ndr_spacing.txt
+	@cat $^
+$(ECO)/reports/ndr_spacing.txt: $(call stamp,eco_ndr_spacing,$(STAMPS)/eco_final $(ECO)/final_unfilled.def eco/ndr_spacing.py eco/def_wires.py,PYTHON)
+	$(PYTHON) eco/ndr_spacing.py $(ECO)/final_unfilled.def $@ $(ECO)/held/route_routed.def.nets $(ECO)/held/repaired_route_routed.def.nets $(ECO)/held/eco_route_routed.def.nets
+$(BUILD)/reports/ndr_spacing.txt: $(call stamp,ndr_spacing,$(STAMPS)/final $(BUILD)/final_unfilled.def eco/ndr_spacing.py eco/def_wires.py,PYTHON)
+	$(PYTHON) eco/ndr_spacing.py $(BUILD)/final_unfilled.def $@ all
+
+.PHONY: eco_ndr_spacing
+
 # FROZEN EXCEPTIONS
 # The except list of the ECO's [frozen] table names the cells that the plan removes and the flops that it adds. make
 # eco_frozen writes it into the configuration, and eco_frozen_check fails when the committed list differs.

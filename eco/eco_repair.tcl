@@ -229,14 +229,25 @@ file delete $eco/${to}_wires.def
 # NETS TO ROUTE
 # Every net whose pins, or whose cells' masters or places, changed. The list is written before the pin access
 # rounds, which judge against the wires of every other net, and again after them.
+# A net that the resizer tried and put back can come back without its wire (run 12's second round: 11 nets at start
+# cells resized and given their old master again), so every net of two pins or more without a wire joins too.
 proc changed_nets {} {
   set names {}
   dict for {name pins} [net_pins] {
     if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $pins} {
-      lappend names $name
+      dict set names $name 1
     }
   }
-  return $names
+  set ::nets_without_wire 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [dict exists $names [$net getName]]} {
+      continue
+    }
+    dict set names [$net getName] 1
+    incr ::nets_without_wire
+  }
+  return [dict keys $names]
 }
 proc write_list {path names} {
   set channel [open $path w]
@@ -263,7 +274,7 @@ check_macros
 # The held route takes it from here (eco/held_route.tcl), and the final stage of the flow after the last round.
 write_def $eco/${to}_edit.def
 
-puts $summary [format "cells added %d, nets to route again %d, cells without a free Metal2 landing %d" \
-  [expr {[llength [$block getInsts]] - $cells_before}] [llength $touched] $access]
+puts $summary [format "cells added %d, nets to route again %d (%d of them unchanged but without a wire), cells without a free Metal2 landing %d" \
+  [expr {[llength [$block getInsts]] - $cells_before}] [llength $touched] $nets_without_wire $access]
 close $summary
 puts [exec cat $eco/reports/${to}_summary.txt]
