@@ -218,6 +218,38 @@ proc route_step {end_iter} {
 
 # ANTENNAS
 # A diode needs a new route of its net, so each round of repair is followed by another detailed route.
+# The legalizer that places the diodes sees cells, not wires, and the router treats a diode's pin and a held wire as
+# two fixed shapes that it never checks against each other: in run 12 a diode landed on a held Metal1 wire and left
+# a short that only sign-off found. So each diode keeps off every held Metal1 shape, by placement blockages that
+# stand while the diodes are placed.
+proc held_metal1_blockages {} {
+  set blockages {}
+  set metal1 [[ord::get_db_tech] findLayer Metal1]
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          if {[$via getBottomLayer] ne $metal1} {
+            continue
+          }
+        } elseif {[$shape getTechLayer] ne $metal1} {
+          continue
+        }
+        set box [$shape getBox]
+        lappend blockages [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $blockages
+}
+
 proc repair_antenna_rounds {end_iter} {
   set added 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -225,7 +257,12 @@ proc repair_antenna_rounds {end_iter} {
       break
     }
     set before [llength [$::block getInsts]]
+    set blockages [held_metal1_blockages]
+    puts "held route: [llength $blockages] held Metal1 shapes kept free of diodes"
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
     incr added [expr {[llength [$::block getInsts]] - $before}]
     route_step $end_iter
   }
