@@ -164,37 +164,59 @@ set path [lindex [find_timing_paths -path_delay max -scenes slow -to $record_pin
 puts $summary [format "record data path: %d buffers, estimated slack %+.3f ns" $record_buffers [expr {1e9 * [$path slack]}]]
 
 # RESIZED CELLS
-# A kept cell whose new master reaches into another kept cell takes its old master back.
-set rows {}
-foreach inst $kept {
-  if {[[$inst getMaster] isBlock]} {
-    continue
+# A kept cell whose new master reaches into another kept cell takes its old master back. Such a cell is then set
+# dont_touch and setup repair runs again, so that it finds another move for the path (a buffer, or a neighbour that
+# grows), up to three times; a start cell that the last of them widens takes its old master back without one. In run 12 three start cells of the second round took their old masters back, among
+# them the nor2_1 that drives queue entry 0's clock-gate enable, and the path through it ended 0.2 ns below what
+# the repair had reached.
+proc restore_start_masters {} {
+  set rows {}
+  foreach inst $::kept {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set resized 0
-set restored 0
-foreach inst $kept {
-  set master [dict get $masters $inst]
-  if {[$inst getMaster] eq $master} {
-    continue
-  }
-  incr resized
-  set box [$inst getBBox]
-  set clear [expr {[$box xMax] <= [[$block getCoreArea] xMax]}]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if {$other ne $inst && $left < [$box xMax] && [$box xMin] < $right} {
-      set clear 0
-      break
+  set restored {}
+  foreach inst $::kept {
+    set master [dict get $::masters $inst]
+    if {[$inst getMaster] eq $master} {
+      continue
+    }
+    incr ::resized
+    set box [$inst getBBox]
+    set clear [expr {[$box xMax] <= [[$::block getCoreArea] xMax]}]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry left right other
+      if {$other ne $inst && $left < [$box xMax] && [$box xMin] < $right} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      $inst swapMaster $master
+      lappend restored $inst
     }
   }
-  if {!$clear} {
-    $inst swapMaster $master
-    incr restored
-  }
+  return $restored
 }
+set resized 0
+set restored [restore_start_masters]
+set untouched {}
+for {set pass 1} {$pass <= 3 && [llength $restored]} {incr pass} {
+  foreach inst $restored {
+    set_dont_touch [get_cells [$inst getName]]
+    lappend untouched $inst
+  }
+  puts "setup repair again with [llength $untouched] start cells held at their masters"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  set restored [restore_start_masters]
+}
+foreach inst $untouched {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+set restored [expr {[llength $untouched] + [llength $restored]}]
 puts "resized kept cells: $resized, of which $restored took their old master back"
 
 # LEGALIZATION
