@@ -242,8 +242,7 @@ proc held_metal1_blockages {} {
         } elseif {[$shape getTechLayer] ne $metal1} {
           continue
         }
-        set box [$shape getBox]
-        lappend blockages [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend blockages [odb::dbBlockage_create $::block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
