@@ -123,3 +123,12 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 157 routing rule violations at sign-off; sign-off DRC not run
      - 2,234,996 um2 with macros, 51%
+   * - 12 marker ECO with held patches (run 12a)
+     - b656c7e
+     - ECO to GDS with fill, full sign-off: 28 checks passed (DRC with the full deck, frozen, goals with nets_rerouted 1,130 and cells_added 476, slack, equiv, gatesim, mutants); routing and LVS failed on one diode short, rebuilt on no committed view; record path +1.041 ns on the flow's extraction (release 1.1 +0.342)
+     - +0.146
+     - 0
+     - +0.039
+     - 0
+     - 0 with density; 1 routing short
+     - 956,579 um2 cells
