@@ -84,4 +84,43 @@ The held route keeps new wires at the LEF's spacing from held wires, while the c
 Run 12b
 -------
 
-The layout of commit aa8674a, with the diodes kept off held Metal1 and setup repaired again around the start cells given back their masters, made in a second working build from the same start. Its patch route is that of run 12a byte for byte (its three diodes did not land on held Metal1 either time); its first repair round held three start cells ``dont_touch`` for a second setup repair and added 95 cells with 194 nets to route. Its layout and sign-off were not finished when this record was written.
+The layout of commit aa8674a, with the diodes kept off held Metal1 and setup repaired again around the start cells given back their masters, made in a second working build from the same start (its placed DEF has the same MD5 as run 12a's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Nets listed
+     - Kept nets released at markers, by pass
+     - Nets routed
+     - Antenna diodes
+   * - patch route (the same database as run 12a's, byte for byte)
+     - 785
+     - 56, 11, 2, 2
+     - 856
+     - 3
+   * - repair round 1
+     - 194
+     - 25, 1, 1, 9, 2
+     - 232
+     - 2
+   * - repair round 2
+     - 30, 7 of them without a wire
+     - 4, 1
+     - 35
+     - 2
+
+In the first round setup repair ran again with three start cells held ``dont_touch``, and the round added 95 cells, among them the two record path buffers (estimated slack +0.312 ns before them, +1.043 ns after). In the second round, whose input read setup +0.041 ns, it ran again with two held and reached +0.365 ns on its estimates; the round added no cell. The flow's final stage reads::
+
+   func  slow  setup  worst slack    0.314 ns   total negative slack      0.000 ns
+   func  slow  hold   worst slack    0.063 ns   total negative slack      0.000 ns
+   func  fast  setup  worst slack    3.063 ns   total negative slack      0.000 ns
+   func  fast  hold   worst slack    0.040 ns   total negative slack      0.000 ns
+
+and ``make eco_timing``::
+
+   release  into record_data    +0.342 ns  u_window_acc.scan_lane[0]$_DFFE_PN0P_/Q -> record_data[28]$_DFFE_PP_/D
+   eco      worst setup         +0.314 ns  det_tready -> u_det_queue.g_entry[0].u_gate.u_cell/GATE
+   eco      into record_data    +1.040 ns  u_window_acc.step[2]$_DFFE_PN0P_/Q -> record_data[33]$_DFFE_PP_/D
+
+The record path is 0.698 ns faster than release 1.1's, where the bound allows it to be at most 10 ps slower. Sign-off's ``frozen``, ``routing`` and ``goals`` checks on the filled layout (``--only``, its own ``--out``): ``frozen`` 7 of 7, ``routing`` 6 of 6 with no rule violation, ``nets_rerouted`` 1,129 (goal at most 1,200), ``cells_added`` 476 (at most 700), ``cells_resized`` 10. ``make eco_ndr_spacing`` finds 217 pairs closer than the clock trunks' rule (87 on Metal2, 116 on Metal3, 14 on Metal4). Its routed picture is doc/images/routed_eco_12b.png (``make eco_picture``). The views of this layout are committed in views/ at ed3ec19 for the sign-off run to compare. The full sign-off run of this layout was not finished when this was written.

@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is **not signed off**. The marker is specified (doc/interface.rst, doc/specification.rst), its RTL, model, case and bench changes are patches in eco/ that make applies to a copy of the sources, and the patched copy passes the function checks in CI. The ECO routes only the nets whose pins changed: every other wire, with the router's RECT patches, is held as a special wire in a scratch database and spliced back unchanged. Run 12 found that run 11's 157 routing violations all sat on those patches, which the held wires had left out, and mended that; it also routes the nets that only lost pins, buffers the two slow start-cell drivers of the worst path into `record_data` (which moved it from about +0.3 to +1.04 ns on the flow's extraction, against release 1.1's +0.342 ns), and repairs setup again around start cells that repair widened and had to give back. The full sign-off run of run 12a (commit b656c7e) passed 28 checks, DRC with the kit's full deck among them, with `nets_rerouted` 1,130 and `cells_added` 476 against goals of 1,200 and 700, setup +0.146 ns and hold +0.039 ns; it failed `routing` and LVS on one Metal1 short, where an antenna diode of the held route sat on a held wire, and `rebuilt`, since no view of release 1.2 is committed. Run 12b (commit aa8674a) keeps diodes off held Metal1 and repairs setup again around start cells given back their masters; its layout and sign-off were not finished when this was written. The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Nothing of release 1.2 is handed over: the chip keeps release 1.1's views in views/release_1_1/. The record is runs/12_eco_patches.rst, with runs/11_eco_held_route.rst and runs/10_eco_marker.rst for the earlier layouts.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is **not signed off**. The marker is specified (doc/interface.rst, doc/specification.rst), its RTL, model, case and bench changes are patches in eco/ that make applies to a copy of the sources, and the patched copy passes the function checks in CI. The ECO routes only the nets whose pins changed: every other wire, with the router's RECT patches, is held as a special wire in a scratch database and spliced back unchanged. Run 12 found that run 11's 157 routing violations all sat on those patches, which the held wires had left out, and mended that; it also routes the nets that only lost pins, buffers the two slow start-cell drivers of the worst path into `record_data` (which moved it from about +0.3 to +1.04 ns on the flow's extraction, against release 1.1's +0.342 ns), and repairs setup again around start cells that repair widened and had to give back. The full sign-off run of run 12a (commit b656c7e) passed 28 checks, DRC with the kit's full deck among them, with `nets_rerouted` 1,130 and `cells_added` 476 against goals of 1,200 and 700, setup +0.146 ns and hold +0.039 ns; it failed `routing` and LVS on one Metal1 short, where an antenna diode of the held route sat on a held wire, and `rebuilt`, since no view of release 1.2 is committed. Run 12b (commit aa8674a) keeps diodes off held Metal1 and repairs setup again around start cells given back their masters: the flow reads setup +0.314 ns and hold +0.040 ns, the record path +1.040 ns, and sign-off's `routing` (no violation), `frozen` and the goals (`nets_rerouted` 1,129, `cells_added` 476) pass on its layout; its views are committed in views/ as candidates, and its full sign-off run was not finished when this was written. The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Nothing of release 1.2 is handed over: the chip keeps release 1.1's views in views/release_1_1/. The record is runs/12_eco_patches.rst, with runs/11_eco_held_route.rst and runs/10_eco_marker.rst for the earlier layouts.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
@@ -58,7 +58,7 @@ Closed:
 - release 1.2 so far: the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
 
 Open:
-- release 1.2 (the level-end marker ECO): run 12b's layout (commit aa8674a) and its sign-off were not finished when this was written; a fresh clone's `make signoff` with both configurations and the release run were not run on a candidate layout, its views are not committed and runs/signoff.csv has no row for it, so `rebuilt`, `record`, `check_views` and `check_path_report` cannot pass yet
+- release 1.2 (the level-end marker ECO): run 12b's full sign-off and own checks were not finished when this was written; a fresh clone's `make signoff` with both configurations and the release run were not run on a candidate layout, its views are not committed and runs/signoff.csv has no row for it, so `rebuilt`, `record`, `check_views` and `check_path_report` cannot pass yet
 - the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 218 pairs closer than the rule in run 12a against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
