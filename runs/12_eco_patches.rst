@@ -123,4 +123,65 @@ and ``make eco_timing``::
    eco      worst setup         +0.314 ns  det_tready -> u_det_queue.g_entry[0].u_gate.u_cell/GATE
    eco      into record_data    +1.040 ns  u_window_acc.step[2]$_DFFE_PN0P_/Q -> record_data[33]$_DFFE_PP_/D
 
-The record path is 0.698 ns faster than release 1.1's, where the bound allows it to be at most 10 ps slower. Sign-off's ``frozen``, ``routing`` and ``goals`` checks on the filled layout (``--only``, its own ``--out``): ``frozen`` 7 of 7, ``routing`` 6 of 6 with no rule violation, ``nets_rerouted`` 1,129 (goal at most 1,200), ``cells_added`` 476 (at most 700), ``cells_resized`` 10. ``make eco_ndr_spacing`` finds 217 pairs closer than the clock trunks' rule (87 on Metal2, 116 on Metal3, 14 on Metal4). Its routed picture is doc/images/routed_eco_12b.png (``make eco_picture``). The views of this layout are committed in views/ at ed3ec19 for the sign-off run to compare. The full sign-off run of this layout was not finished when this was written.
+The record path is 0.698 ns faster than release 1.1's, where the bound allows it to be at most 10 ps slower. Sign-off's ``frozen``, ``routing`` and ``goals`` checks on the filled layout (``--only``, its own ``--out``): ``frozen`` 7 of 7, ``routing`` 6 of 6 with no rule violation, ``nets_rerouted`` 1,129 (goal at most 1,200), ``cells_added`` 476 (at most 700), ``cells_resized`` 10. ``make eco_ndr_spacing`` finds 217 pairs closer than the clock trunks' rule (87 on Metal2, 116 on Metal3, 14 on Metal4). Its routed picture is doc/images/routed_eco_12b.png (``make eco_picture``). The views of this layout are committed in views/ at ed3ec19 for the sign-off run to compare. Its routed picture:
+
+.. image:: ../doc/images/routed_eco_12b.png
+
+Sign-off of run 12b
+-------------------
+
+``signoff run signoff/hog_detector_eco.toml -j 12 --record`` on the filled layout of run 12b, in the working build, with the candidate views committed at ed3ec19::
+
+   SIGNOFF PASS hog_detector_eco: 31 passed; not applicable: levels, faults, record
+
+Among the 31: ``rebuilt`` (5 of 5, the committed LEF and Liberty files equal the built ones), ``frozen`` (7 of 7, with the 136 removed cells and 24 new flops of its ``except`` list), ``goals`` (4 of 4), ``routing`` (6 of 6), ``lvs`` (11 of 11), ``drc`` (3 of 3, the kit's full deck with its extra rules and the density rules, 3,487 s), ``equiv`` (6 of 6), ``gatesim`` (24 of 24), ``crossings`` (11 of 11), ``slack`` (39 of 39), ``electrical`` (19 of 19), ``mutants`` and ``coverage``. ``record`` is not applicable in a run that records: its 14 figures were written to runs/signoff.csv. The main figures, beside release 1.1's (run 09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Run 12b
+   * - setup slack, slow corner, ``func``
+     - +0.342 ns
+     - +0.373 ns
+   * - hold slack, fast corner
+     - +0.031 ns
+     - +0.039 ns
+   * - ``nets_rerouted`` (goal at most 1,200)
+     -
+     - 1,129
+   * - ``cells_added`` (goal at most 700), removed, resized
+     -
+     - 476, 136, 10
+   * - cell area
+     - 952,295 um2
+     - 956,590 um2
+   * - workload power, typical corner, without fill
+     - 41.43 mW
+     - 41.59 mW
+   * - static IR drop
+     - 0.033% VDD, 0.035% VSS
+     - 0.035%
+   * - ``clk`` skew, slow corner
+     - 0.350 ns
+     - 0.332 ns
+   * - cycles per strip, sustained run
+     - 990
+     - 990 (marker on)
+   * - mutants caught (all, control logic)
+     - 90%, 75%
+     - 90%, 80%
+   * - lines, branches
+     - 100%, 98.9%
+     - 100%, 98.9%
+
+The own checks of the ECO (``make eco_check_NAME`` for each, on the same files and sign-off run, with release 1.1's sign-off run of the same start layout for ``check_record_path``) all passed: reset X on the patched RTL, scan shift through every chain with the new flops, clock layout and skew, TM2.bR straps, broadcast and shift paths, timing with the fill as ground (``func`` slow setup +0.236 ns, fast hold +0.047 ns), the views with the off-grid clock-to-output figures (1.2 to 8.5 ps pessimistic), the trial top level (0 violations), the path report, and the record path::
+
+   layout        registers   slack ns  startpoint / endpoint
+   release 1.1          64      0.342  u_window_acc.scan_lane[0]$_DFFE_PN0P_/Q / record_data[28]$_DFFE_PP_/D
+   ECO                  64      1.040  u_window_acc.step[2]$_DFFE_PN0P_/Q / record_data[33]$_DFFE_PP_/D
+
+The path report (doc/path_report.rst, written by ``make eco_path_report`` from this run) names the final DEF as build/final.def in its opening line, while the SHA-256 that it gives, 113d49a7d5cb2a10, is that of build/eco/final.def: flow/path_report.tcl writes the release's file name whatever the build folder, and it was left as it is since it belongs to release 1.1's frozen scripts.
+
+Not run on this layout: ``make signoff`` in a fresh clone with both configurations side by side, so the run shows that the working build signs off, not yet that a clean checkout rebuilds it; release 1.1's side of such a run was last made in a fresh clone in run 09, and the release 1.1 sign-off run that ``check_record_path`` read is the signoff 1.6d run of runs/10_eco_marker.rst, on the same start layout (final DEF SHA-256 527c1c820c2afa52, the one that release 1.1's path report names). ``signoff run signoff/hog_detector_eco.toml --release`` on the same layout was still running when this was written.

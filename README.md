@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is **not signed off**. The marker is specified (doc/interface.rst, doc/specification.rst), its RTL, model, case and bench changes are patches in eco/ that make applies to a copy of the sources, and the patched copy passes the function checks in CI. The ECO routes only the nets whose pins changed: every other wire, with the router's RECT patches, is held as a special wire in a scratch database and spliced back unchanged. Run 12 found that run 11's 157 routing violations all sat on those patches, which the held wires had left out, and mended that; it also routes the nets that only lost pins, buffers the two slow start-cell drivers of the worst path into `record_data` (which moved it from about +0.3 to +1.04 ns on the flow's extraction, against release 1.1's +0.342 ns), and repairs setup again around start cells that repair widened and had to give back. The full sign-off run of run 12a (commit b656c7e) passed 28 checks, DRC with the kit's full deck among them, with `nets_rerouted` 1,130 and `cells_added` 476 against goals of 1,200 and 700, setup +0.146 ns and hold +0.039 ns; it failed `routing` and LVS on one Metal1 short, where an antenna diode of the held route sat on a held wire, and `rebuilt`, since no view of release 1.2 is committed. Run 12b (commit aa8674a) keeps diodes off held Metal1 and repairs setup again around start cells given back their masters: the flow reads setup +0.314 ns and hold +0.040 ns, the record path +1.040 ns, and sign-off's `routing` (no violation), `frozen` and the goals (`nets_rerouted` 1,129, `cells_added` 476) pass on its layout; its views are committed in views/ as candidates, and its full sign-off run was not finished when this was written. The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Nothing of release 1.2 is handed over: the chip keeps release 1.1's views in views/release_1_1/. The record is runs/12_eco_patches.rst, with runs/11_eco_held_route.rst and runs/10_eco_marker.rst for the earlier layouts.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, gave **SIGNOFF PASS** on the working build at commit aa8674a (run 12b, runs/12_eco_patches.rst), with all ten of its own checks passing; it is not yet handed over, since a fresh clone's `make signoff` of both configurations has not been run on it. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. The ECO adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. `signoff run signoff/hog_detector_eco.toml --release` on the same layout was still running when this was written. The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Runs 10 and 11 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst) record the earlier layouts.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
@@ -41,6 +41,22 @@ Two items stand in signoff/pending with a `tool:` reason, and sign-off passes wi
 
 R09 is run 09, the `make signoff` of release 1.1 (commit ca948ac) in a fresh clone, with the release run on the same layout (runs/09_release_1_1.rst). Slack is sign-off's, on its own extraction with 5% OCV, which leaves the fill out. The worst paths behind each figure are in runs/08_release.rst and views/release_1_1/hog_detector_path_report.rst, and they are unchanged in release 1.1.
 
+Release 1.2 beside release 1.1, from sign-off of run 12b on the working build (runs/12_eco_patches.rst):
+
+| Figure | Release 1.1 (R09) | Release 1.2 (run 12b) |
+|---|---|---|
+| setup, slow corner, `func` | +0.342 ns | +0.373 ns |
+| worst setup into `record_data` (bound: at most 10 ps below release 1.1) | +0.342 ns | +1.040 ns |
+| hold, fast corner | +0.031 ns | +0.039 ns |
+| timing with the fill as ground, setup / hold | +0.253 / +0.037 ns | +0.236 / +0.047 ns |
+| cycles per strip, sustained run | 990 | 990, marker on |
+| cell area | 952,295 um2 | 956,590 um2 |
+| workload power, typical corner | 41.43 mW | 41.59 mW |
+| `clk` skew, slow corner | 0.350 ns | 0.332 ns |
+| ECO size (goals) | | 476 cells added (700), 136 removed, 1,129 nets rerouted (1,200) |
+| DRC with density, LVS | clean | clean |
+| mutants caught, all / control logic | 90% / 75% | 90% / 80% |
+
 RTL freeze: the RTL is frozen at commit 9c972f3 and unchanged since 67ad79b. Its scan netlist has 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal), fixed since then and held by the locked outline goal. The locked `cells` figure (64,000) is a ceiling at twice the planned count, and the sign-off configuration tightens `size_ratio` to hold synthesis to 48,000 cells.
 
 Closed:
@@ -55,10 +71,11 @@ Closed:
 - the kit's fill rules, shown to be in its DRC deck (`make kit_probe`)
 - the whole sign-off run in both modes with the density rules, and the project's own checks (checks/)
 - RTL freeze, release 1.0 and release 1.1
-- release 1.2 so far: the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
+- release 1.2 on the working build (run 12b, SIGNOFF PASS and ten own checks): the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
 
 Open:
-- release 1.2 (the level-end marker ECO): run 12b's full sign-off and own checks were not finished when this was written; a fresh clone's `make signoff` with both configurations and the release run were not run on a candidate layout, its views are not committed and runs/signoff.csv has no row for it, so `rebuilt`, `record`, `check_views` and `check_path_report` cannot pass yet
+- release 1.2 (the level-end marker ECO): a fresh clone's `make signoff` with both configurations has not been run on the signed-off layout of run 12b, so the layout is shown to sign off in the working build, not yet to rebuild from a clean checkout; the release run on it was still running when this was written
+- the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is)
 - the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 218 pairs closer than the rule in run 12a against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
