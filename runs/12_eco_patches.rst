@@ -1,7 +1,7 @@
 Release 1.2 candidate: held wires with their patches
 ====================================================
 
-Run 11 met the ECO's goals but failed sign-off's ``routing`` check with 157 rule violations and LVS with four shorts, and its record path was 52 ps slower than release 1.1's against a bound of 10 ps. Run 12 finds and mends the cause of the violations, routes the nets that lost pins, and repairs the record path and the paths through start cells that repair could not widen. The working build keeps release 1.1's database from run 11; its start DEF, the patch and the placement of the patch are those of run 11 byte for byte (the placed DEF of run 12 and that of a fresh clone made at commit c59b48e have the same MD5, 7d0b32b5). Run 12a is the layout of commit b656c7e, run 12b that of commit e094594.
+Run 11 met the ECO's goals but failed sign-off's ``routing`` check with 157 rule violations and LVS with four shorts, and its record path was 52 ps slower than release 1.1's against a bound of 10 ps. Run 12 finds and mends the cause of the violations, routes the nets that lost pins, and repairs the record path and the paths through start cells that repair could not widen. The working build keeps release 1.1's database from run 11; its start DEF, the patch and the placement of the patch are those of run 11 byte for byte (the placed DEF of run 12 and that of a fresh clone's ``make signoff`` at commit c59b48e have the same MD5, 7d0b32b5, as do their release 1.1 GDS files; that clone was stopped at its ECO route once run 12a's short was found). Run 12a is the layout of commit b656c7e, run 12b that of commit aa8674a.
 
 Why run 11's held wires broke the rules
 ---------------------------------------
@@ -185,3 +185,18 @@ The own checks of the ECO (``make eco_check_NAME`` for each, on the same files a
 The path report (doc/path_report.rst, written by ``make eco_path_report`` from this run) names the final DEF as build/final.def in its opening line, while the SHA-256 that it gives, 113d49a7d5cb2a10, is that of build/eco/final.def: flow/path_report.tcl writes the release's file name whatever the build folder, and it was left as it is since it belongs to release 1.1's frozen scripts.
 
 Not run on this layout: ``make signoff`` in a fresh clone with both configurations side by side, so the run shows that the working build signs off, not yet that a clean checkout rebuilds it; release 1.1's side of such a run was last made in a fresh clone in run 09, and the release 1.1 sign-off run that ``check_record_path`` read is the signoff 1.6d run of runs/10_eco_marker.rst, on the same start layout (final DEF SHA-256 527c1c820c2afa52, the one that release 1.1's path report names). ``signoff run signoff/hog_detector_eco.toml --release`` on the same layout was still running when this was written.
+
+What was tried
+--------------
+
+- Keeping the 28 nets that only lost pins, as run 11 did, leaves Metal1 below the minimum area at the removed pins; they are routed again instead.
+- Run 12a's second round stopped at first on 11 nets without a wire (above), before the held route ran; the list now takes them.
+- The first attempt at run 12b stopped after its fifth patch-route pass, 40 minutes in, on a scripting error in the diode blockages (commit ff5a80f asked a special wire's box for a method that it does not have); commit aa8674a mended it after a trial on the second round's scratch database.
+- The setup repair that runs again around given-back start cells was tried first on run 12a's second-round input, outside the flow, before it went into eco/eco_repair.tcl.
+
+Open
+----
+
+- A fresh clone's ``make signoff`` with both configurations side by side, on the layout of run 12b.
+- The clock trunks' non-default spacing against the ECO's new wires (above).
+
