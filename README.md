@@ -76,7 +76,7 @@ Closed:
 Open:
 - release 1.2 (the level-end marker ECO): a fresh clone's `make signoff` with both configurations has not been run on the signed-off layout of run 12b, so the layout is shown to sign off in the working build, not yet to rebuild from a clean checkout; the release run on it was still running when this was written
 - the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is)
-- the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 218 pairs closer than the rule in run 12a against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule
+- the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
