@@ -184,7 +184,7 @@ The own checks of the ECO (``make eco_check_NAME`` for each, on the same files a
 
 The path report (doc/path_report.rst, written by ``make eco_path_report`` from this run) names the final DEF as build/final.def in its opening line, while the SHA-256 that it gives, 113d49a7d5cb2a10, is that of build/eco/final.def: flow/path_report.tcl writes the release's file name whatever the build folder, and it was left as it is since it belongs to release 1.1's frozen scripts.
 
-Not run on this layout: ``make signoff`` in a fresh clone with both configurations side by side, so the run shows that the working build signs off, not yet that a clean checkout rebuilds it; release 1.1's side of such a run was last made in a fresh clone in run 09, and the release 1.1 sign-off run that ``check_record_path`` read is the signoff 1.6d run of runs/10_eco_marker.rst, on the same start layout (final DEF SHA-256 527c1c820c2afa52, the one that release 1.1's path report names). ``signoff run signoff/hog_detector_eco.toml --release`` on the same layout was still running when this was written.
+Not run on this layout: ``make signoff`` in a fresh clone with both configurations side by side, so the run shows that the working build signs off, not yet that a clean checkout rebuilds it; release 1.1's side of such a run was last made in a fresh clone in run 09, and the release 1.1 sign-off run that ``check_record_path`` read is the signoff 1.6d run of runs/10_eco_marker.rst, on the same start layout (final DEF SHA-256 527c1c820c2afa52, the one that release 1.1's path report names). ``signoff run signoff/hog_detector_eco.toml --release -j 12`` on the same layout, with its own ``--out``, gave ``SIGNOFF PASS hog_detector_eco: 32 passed; not applicable: levels, faults``, with ``record`` 16 of 16 against the figures that the first run wrote and DRC at the release bars in 1,298 s.
 
 What was tried
 --------------

@@ -134,7 +134,7 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 956,579 um2 cells
    * - 12 marker ECO, diodes off held wires (run 12b)
      - aa8674a
-     - ECO to GDS with fill and views, SIGNOFF PASS in the working build (31 checks, nets_rerouted 1,129 and cells_added 476 against 1,200 and 700) and ten own checks; record path +1.040 ns (release 1.1 +0.342); not yet made in a fresh clone
+     - ECO to GDS with fill and views, SIGNOFF PASS in the working build, and at --release (31 and 32 checks, nets_rerouted 1,129 and cells_added 476 against 1,200 and 700) and ten own checks; record path +1.040 ns (release 1.1 +0.342); not yet made in a fresh clone
      - +0.373 (+0.236 with fill as ground)
      - 0
      - +0.039 (+0.047 with fill as ground)

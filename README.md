@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, gave **SIGNOFF PASS** on the working build at commit aa8674a (run 12b, runs/12_eco_patches.rst), with all ten of its own checks passing; it is not yet handed over, since a fresh clone's `make signoff` of both configurations has not been run on it. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. The ECO adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. `signoff run signoff/hog_detector_eco.toml --release` on the same layout was still running when this was written. The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Runs 10 and 11 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst) record the earlier layouts.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, gave **SIGNOFF PASS** on the working build at commit aa8674a (run 12b, runs/12_eco_patches.rst), with all ten of its own checks passing; it is not yet handed over, since a fresh clone's `make signoff` of both configurations has not been run on it. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. The ECO adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. On the same layout `signoff run signoff/hog_detector_eco.toml --release` also gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable). The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Runs 10 and 11 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst) record the earlier layouts.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
@@ -74,7 +74,7 @@ Closed:
 - release 1.2 on the working build (run 12b, SIGNOFF PASS and ten own checks): the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
 
 Open:
-- release 1.2 (the level-end marker ECO): a fresh clone's `make signoff` with both configurations has not been run on the signed-off layout of run 12b, so the layout is shown to sign off in the working build, not yet to rebuild from a clean checkout; the release run on it was still running when this was written
+- release 1.2 (the level-end marker ECO): a fresh clone's `make signoff` with both configurations has not been run on the signed-off layout of run 12b, so the layout is shown to sign off in the working build, not yet to rebuild from a clean checkout
 - the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is)
 - the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
