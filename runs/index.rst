@@ -141,3 +141,21 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0, with density
      - 956,590 um2 cells, 50.7%
+   * - 13 release 1.2, fresh clone
+     - dd5cc4f
+     - ``make signoff`` from an empty build: both layouts byte for byte those of run 12b; release 1.1 SIGNOFF PASS (30 checks, lock not applicable in the clone) and 9 of 9 own checks; the ECO's sign-off run killed out of memory after 24 checks passed, 9 of its 10 own checks passed (path report missing); exit 2
+     - +0.342 (release 1.1)
+     - 0
+     - +0.031 (release 1.1)
+     - 0
+     - 0, with density (release 1.1); not run for the ECO
+     - as runs 09 and 12b
+   * - 14 held route keeps the trunks' spacing (experiment)
+     - 0cb4744 (branch exp-ndr)
+     - ECO to GDS with fill and views in a working build, SIGNOFF PASS (31 checks, lock not applicable); 0 pairs closer than the clock trunks' rule against 217; own checks and fresh clone not run
+     - +0.441
+     - 0
+     - +0.038
+     - 0
+     - 0, with density
+     - 956,497 um2 cells, 50.7%

@@ -8,11 +8,11 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, gave **SIGNOFF PASS** on the working build at commit aa8674a (run 12b, runs/12_eco_patches.rst), with all ten of its own checks passing; it is not yet handed over, since a fresh clone's `make signoff` of both configurations has not been run on it. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. The ECO adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. On the same layout `signoff run signoff/hog_detector_eco.toml --release` also gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable). The ECO's new wires come closer to the clock trunks than their non-default spacing in up to about 150 places (`make eco_ndr_spacing`), which sign-off does not check. Runs 10 and 11 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst) record the earlier layouts.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, gave **SIGNOFF PASS** on the working build at commit aa8674a (run 12b, runs/12_eco_patches.rst), with all ten of its own checks passing, and is not yet handed over. A fresh clone of commit dd5cc4f ran `make signoff` in run 13 (runs/13_release_1_2.rst): it rebuilt release 1.1's layout and the ECO's byte for byte, release 1.1 gave SIGNOFF PASS with its nine own checks, and the ECO's sign-off run was killed by the machine's out-of-memory killer after 24 checks had passed, since a third sign-off run had been started beside the two; so that `make signoff` failed, and a clean checkout has still to sign off the ECO. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. The ECO adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. On the same layout `signoff run signoff/hog_detector_eco.toml --release` also gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable). The ECO's new wires come closer to the clock trunks than their non-default spacing (217 pairs by `make eco_ndr_spacing`), which sign-off does not check. Run 14 (runs/14_ndr_spacing.rst, branch `exp-ndr`, commit 0cb4744) holds that spacing in the held route: 0 pairs, and SIGNOFF PASS in its own working build at setup +0.441 ns; it is not in release 1.2. Runs 10 and 11 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst) record the earlier layouts.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
-Two items stand in signoff/pending with a `tool:` reason, and sign-off passes with a note that nothing fails under them. The kit's DRC deck gives no TM2.bR marker between two TopMetal2 lines that are both wider than 5 um, so `check_straps` measures the rule. Sign-off's extraction leaves the metal fill out, so `check_fill_timing` times the layout with every fill box extracted as ground, which bounds the fill's effect (`func` setup +0.253 ns and hold +0.037 ns, against +0.342 and +0.031 ns without fill).
+Two items stand in signoff/pending with a `tool:` reason, and sign-off passes with a note that nothing fails under them; both were tried again with signoff 1.6d in run 13 (`make kit_probe`, `make fill_extraction`), and both faults remain. The kit's DRC deck gives no TM2.bR marker between two TopMetal2 lines that are both wider than 5 um, so `check_straps` measures the rule. Sign-off's extraction leaves the metal fill out, so `check_fill_timing` times the layout with every fill box extracted as ground, which bounds the fill's effect (`func` setup +0.253 ns and hold +0.037 ns, against +0.342 and +0.031 ns without fill).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,9 +74,9 @@ Closed:
 - release 1.2 on the working build (run 12b, SIGNOFF PASS and ten own checks): the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
 
 Open:
-- release 1.2 (the level-end marker ECO): a fresh clone's `make signoff` with both configurations has not been run on the signed-off layout of run 12b, so the layout is shown to sign off in the working build, not yet to rebuild from a clean checkout
+- release 1.2 (the level-end marker ECO): in a fresh clone (run 13) `make signoff` rebuilt both layouts byte for byte and signed off release 1.1, but the ECO's sign-off run was killed for lack of memory, with a third sign-off run beside the pair; the ECO is shown to sign off in the working build (run 12b), and a clean checkout's `make signoff`, with nothing else running, has still to sign it off
 - the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is)
-- the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule
+- the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule. Obstructions grown around the held trunk wires in the held route gave 0 pairs and SIGNOFF PASS in run 14's working build (branch `exp-ndr`), without own checks or a fresh clone
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
