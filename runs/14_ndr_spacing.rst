@@ -88,9 +88,20 @@ Sign-off
 
 The ECO's own checks were not run on this layout, nor a fresh clone's ``make signoff``.
 
+Candidate views, own checks and the release bars
+------------------------------------------------
+
+Later in the same session the branch took the views of this layout and the sign-off figures, at commits 4095e84 and d4a98ad, in a worktree beside the main checkout and on run 14's working build, while a fresh clone of release 1.2 (run 15) built its layouts:
+
+- 4095e84: ``make eco_path_report`` and ``make update_eco_views`` wrote the four Liberty files into views/ (the LEF was unchanged) and the path report into doc/path_report.rst, and runs/signoff.csv lost release 1.2's ECO rows. The path report's opening line now names the final DEF of the build that it reads, build/eco/final.def for the ECO (SHA-256 5d1e7ffd5cc43b2d); release 1.1's report is unchanged, since its build is build/.
+- ``make eco_checks CHECK_THREADS=3``: 0 of 10 failed. Reset X, scan shift through 8 chains (1,128 to 1,138 flops on ``clk``, 580 on ``ring_clk``, 0 bits wrong), clock layout (``clk`` skew 0.349 ns at the slow corner), TM2.bR straps, broadcast and shift paths, fill as ground (``func`` setup +0.293 ns and hold +0.047 ns, against +0.441 and +0.038 ns without fill), views, trial top level (122 of 122 nets joined, 0 violations), path report, and the record path at +1.054 ns against release 1.1's +0.342 ns.
+- ``signoff run signoff/hog_detector_eco.toml -j 7 --record``: ``SIGNOFF PASS hog_detector_eco: 31 passed; not applicable: levels, faults, record``, with ``lock`` 1 of 1 and DRC with the full deck in 4,281 s; its 14 figures are in runs/signoff.csv of d4a98ad (setup +0.441 ns, hold +0.038 ns, cell area 956,497 um2, 41.59 mW).
+- ``signoff run signoff/hog_detector_eco.toml --release -j 7`` on the same layout: ``SIGNOFF PASS hog_detector_eco: 32 passed; not applicable: levels, faults``, with ``record`` 16 of 16 against d4a98ad's runs/signoff.csv and DRC in 2,027 s.
+
+The README and the run table on the branch still describe release 1.2, and no fresh clone of d4a98ad has run ``make signoff``.
+
 What it leaves open
 -------------------
 
-- Release 1.2 keeps the 217 pairs. The change goes into a later release with a fresh clone's ``make signoff`` of its own.
+- Release 1.2 keeps the 217 pairs. The change goes into a later release with a fresh clone's ``make signoff`` of its own, once the branch's README, run table and review notes describe it.
 - The obstructions are grown from the held wires' boxes and leave vias out, so a new wire may come closer than the rule's spacing to a held trunk's via pad, though not closer than the LEF's; the measure, which counts every via as a pad of the largest size, reads 0 pairs on this layout.
-- The own checks of the ECO (``make eco_checks``), among them ``check_record_path`` on sign-off parasitics, were not run on this layout; the flow reads its record path at +1.054 ns.

@@ -76,7 +76,7 @@ Closed:
 Open:
 - release 1.2 (the level-end marker ECO): in a fresh clone (run 13) `make signoff` rebuilt both layouts byte for byte and signed off release 1.1, but the ECO's sign-off run was killed for lack of memory, with a third sign-off run beside the pair; the ECO is shown to sign off in the working build (run 12b), and a clean checkout's `make signoff`, with nothing else running, has still to sign it off
 - the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is)
-- the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule. Obstructions grown around the held trunk wires in the held route gave 0 pairs and SIGNOFF PASS in run 14's working build (branch `exp-ndr`), without own checks or a fresh clone
+- the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule. Obstructions grown around the held trunk wires in the held route gave 0 pairs in run 14's working build (branch `exp-ndr`, commit d4a98ad), with SIGNOFF PASS, the `--release` run and its ten own checks passing, but without a fresh clone
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
