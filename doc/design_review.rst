@@ -164,4 +164,4 @@ The plan for the release 1.2 marker, a functional ECO on release 1.1, was review
      - The marker always follows the programmed sample count and the level's last record. Line errors do not change it.
      - ``errors``: a level with ``pix_tlast`` early and missing and the marker on, marker last with the exact count
 
-The ECO's sign-off runs of run 10 (runs/10_eco_marker.rst) judged the layout checks of these rows. In run 10a ``equiv`` and ``gatesim`` (24 of 24 runs on the synthesized and final netlists) passed, and ``crossings`` failed: its entry named the synchronizer's input pin, which the flat netlist does not keep. The entry names the source register ``ring_level_marker`` since commit 3905d27, and in run 10b, on that commit's layout, ``crossings`` passed with 11 of 11 items, as did ``equiv`` and ``gatesim``. Neither run is a sign-off: both fail the ECO's ``nets_rerouted`` goal. The layout of run 11 (commit 5f86d72, runs/11_eco_held_route.rst) meets that goal. Its patch and flow changed, so the gate-level runs and ``equiv`` of run 10b do not carry over to it; on its layout ``equiv`` passed and ``gatesim`` passed 24 of 24 runs, while ``routing`` and ``lvs`` failed on rule violations and four shorts that the ECO's held route left, so run 11 is no sign-off either. Run 12 (runs/12_eco_patches.rst) traced those violations to the router's RECT patches, which the held wires left out, and mended them. On the layout of run 12a (commit b656c7e) ``equiv``, ``gatesim`` (24 of 24), ``crossings`` (11 of 11), ``drc`` and 25 more checks passed, and ``routing`` and ``lvs`` failed on a single Metal1 short where an antenna diode of the held route sat on a held wire. On the layout of run 12b (commit aa8674a), which keeps the diodes off held wires, the full sign-off gave SIGNOFF PASS: ``equiv`` 6 of 6, ``gatesim`` 24 of 24 (the runs that put the marker into every queue entry among them), ``crossings`` 11 of 11 with the marker synchronizer listed, ``routing`` and ``lvs`` clean. That run covers the three rows on the signed-off layout; it was made in the working build. A fresh clone's ``make signoff`` (run 13, runs/13_release_1_2.rst) rebuilt the same layout byte for byte and its ECO sign-off run passed ``equiv``, ``gatesim`` (24 of 24) and ``crossings`` (11 of 11) before it was killed for lack of memory, so that run gave no verdict.
+The ECO's sign-off runs of run 10 (runs/10_eco_marker.rst) judged the layout checks of these rows. In run 10a ``equiv`` and ``gatesim`` (24 of 24 runs on the synthesized and final netlists) passed, and ``crossings`` failed: its entry named the synchronizer's input pin, which the flat netlist does not keep. The entry names the source register ``ring_level_marker`` since commit 3905d27, and in run 10b, on that commit's layout, ``crossings`` passed with 11 of 11 items, as did ``equiv`` and ``gatesim``. Neither run is a sign-off: both fail the ECO's ``nets_rerouted`` goal. The layout of run 11 (commit 5f86d72, runs/11_eco_held_route.rst) meets that goal. Its patch and flow changed, so the gate-level runs and ``equiv`` of run 10b do not carry over to it; on its layout ``equiv`` passed and ``gatesim`` passed 24 of 24 runs, while ``routing`` and ``lvs`` failed on rule violations and four shorts that the ECO's held route left, so run 11 is no sign-off either. Run 12 (runs/12_eco_patches.rst) traced those violations to the router's RECT patches, which the held wires left out, and mended them. On the layout of run 12a (commit b656c7e) ``equiv``, ``gatesim`` (24 of 24), ``crossings`` (11 of 11), ``drc`` and 25 more checks passed, and ``routing`` and ``lvs`` failed on a single Metal1 short where an antenna diode of the held route sat on a held wire. On the layout of run 12b (commit aa8674a), which keeps the diodes off held wires, the full sign-off gave SIGNOFF PASS: ``equiv`` 6 of 6, ``gatesim`` 24 of 24 (the runs that put the marker into every queue entry among them), ``crossings`` 11 of 11 with the marker synchronizer listed, ``routing`` and ``lvs`` clean. That run covers the three rows on the signed-off layout; it was made in the working build. A fresh clone's ``make signoff`` (run 13, runs/13_release_1_2.rst) rebuilt the same layout byte for byte and its ECO sign-off run passed ``equiv``, ``gatesim`` (24 of 24) and ``crossings`` (11 of 11) before it was killed for lack of memory, so that run gave no verdict. A fresh clone's ``make signoff`` of commit f4588d1 (run 15, runs/15_release_1_2_clean.rst) rebuilt the same layout byte for byte again, and its ECO sign-off run gave SIGNOFF PASS with ``equiv`` 6 of 6, ``gatesim`` 24 of 24, ``crossings`` 11 of 11, ``routing`` and ``lvs`` clean, so the three rows are covered by a clean checkout's sign-off of the released layout.

@@ -6,7 +6,7 @@ The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 f
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the final database of the signed-off flow. ``make signoff`` builds them ahead of the sign-off run, which holds the committed LEF and Liberty files equal to the ones just built. Release 1.1 is the release handed over, and its committed views and path report are in ``views/release_1_1/``; ``make views`` builds them. Release 1.2, the level-end marker ECO, gave SIGNOFF PASS on the working build in run 12b (runs/12_eco_patches.rst) and is not yet handed over: a fresh clone rebuilt it byte for byte in run 13 (runs/13_release_1_2.rst), but that run's ECO sign-off was killed for lack of memory and gave no verdict. Its views are built into ``build/eco/views/`` by the same scripts (``make eco_views``), and ``make update_eco_views`` copied that run's LEF and Liberty files to ``views/`` and its path report to doc/path_report.rst.
+``make views`` writes every view into ``build/views/`` from the final database of the signed-off flow. ``make signoff`` builds them ahead of the sign-off run, which holds the committed LEF and Liberty files equal to the ones just built. Release 1.2, the level-end marker ECO, is the release handed over: a fresh clone's ``make signoff`` of commit f4588d1 signed it off in run 15 (runs/15_release_1_2_clean.rst), with every own check passing. Its views are built into ``build/eco/views/`` by the same scripts (``make eco_views``), and its committed LEF and Liberty files are in ``views/`` and its path report in doc/path_report.rst (``make update_eco_views`` copied them from the layout of run 12b, which run 15 rebuilt byte for byte). Release 1.1's committed views and path report stay in ``views/release_1_1/``, and ``make views`` builds them.
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,7 @@ Both rows of signoff/pending were tried again with signoff 1.6d, the version tha
 Open
 ----
 
-- A fresh clone's ``make signoff`` that signs off the ECO, run with nothing else beside it.
+- A fresh clone's ``make signoff`` that signs off the ECO, run with nothing else beside it (made in run 15, runs/15_release_1_2_clean.rst).
 - The ECO's new wires keep only the LEF's spacing from held wires of the clock trunks (217 pairs closer than the rule by ``make eco_ndr_spacing``). Run 14 (runs/14_ndr_spacing.rst) holds the rule in the held route and is not in this release.
 - The ECO's path report names build/final.def in its opening line, with the SHA-256 of build/eco/final.def.
 - Every other item of the README's open list.

@@ -151,11 +151,20 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0, with density (release 1.1); not run for the ECO
      - as runs 09 and 12b
    * - 14 held route keeps the trunks' spacing (experiment)
-     - 0cb4744 (branch exp-ndr)
-     - ECO to GDS with fill and views in a working build, SIGNOFF PASS (31 checks, lock not applicable); 0 pairs closer than the clock trunks' rule against 217; own checks and fresh clone not run
+     - 0cb4744, views and figures at d4a98ad (branch exp-ndr)
+     - ECO to GDS with fill and views in a working build, SIGNOFF PASS (31 checks, lock not applicable at 0cb4744, then 31 with lock at d4a98ad) and at --release (32 checks); 0 pairs closer than the clock trunks' rule against 217; 10 of 10 own checks; no fresh clone
      - +0.441
      - 0
      - +0.038
      - 0
      - 0, with density
      - 956,497 um2 cells, 50.7%
+   * - 15 release 1.2, clean rebuild
+     - f4588d1
+     - ``make signoff`` from an empty build with nothing beside it: both layouts byte for byte those of runs 12b and 13; SIGNOFF PASS for release 1.1 (31 checks) and the ECO (32 checks, lock and record 16 of 16); 9 of 9 and 10 of 10 own checks; record path +1.040 ns (release 1.1 +0.342); 5 h 54 min, exit 0
+     - +0.373 (+0.236 with fill as ground)
+     - 0
+     - +0.039 (+0.047 with fill as ground)
+     - 0
+     - 0, with density
+     - 956,590 um2 cells, 50.7%

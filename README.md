@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, gave **SIGNOFF PASS** on the working build at commit aa8674a (run 12b, runs/12_eco_patches.rst), with all ten of its own checks passing, and is not yet handed over. A fresh clone of commit dd5cc4f ran `make signoff` in run 13 (runs/13_release_1_2.rst): it rebuilt release 1.1's layout and the ECO's byte for byte, release 1.1 gave SIGNOFF PASS with its nine own checks, and the ECO's sign-off run was killed by the machine's out-of-memory killer after 24 checks had passed, since a third sign-off run had been started beside the two; so that `make signoff` failed, and a clean checkout has still to sign off the ECO. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. The ECO adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. On the same layout `signoff run signoff/hog_detector_eco.toml --release` also gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable). The ECO's new wires come closer to the clock trunks than their non-default spacing (217 pairs by `make eco_ndr_spacing`), which sign-off does not check. Run 14 (runs/14_ndr_spacing.rst, branch `exp-ndr`, commit 0cb4744) holds that spacing in the held route: 0 pairs, and SIGNOFF PASS in its own working build at setup +0.441 ns; it is not in release 1.2. Runs 10 and 11 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst) record the earlier layouts.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is commit f4588d1, and the design is **signed off** at it and handed over. In a fresh clone of that commit with an empty build folder and no other run beside it, `make signoff` (run 15, runs/15_release_1_2_clean.rst) rebuilt release 1.1's layout and the ECO's from the committed files, byte for byte those of the working build of run 12b, gave **SIGNOFF PASS** for both `hog_detector` (31 checks) and `hog_detector_eco` (32 checks, `lock` and `record` among them) side by side, and passed every own check on both layouts (9 of 9 for release 1.1, 10 of 10 for the ECO, the record path among them), in 5 h 54 min in all. On run 12b's layout, which run 15 rebuilt byte for byte, `signoff run signoff/hog_detector_eco.toml --release` gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable). Commit f4588d1 changes only records and documents against dd5cc4f, whose clone in run 13 (runs/13_release_1_2.rst) built the same layouts but whose ECO sign-off run was killed for lack of memory beside a third run. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. Against the targets set before the ECO first ran, it adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. The ECO's new wires come closer to the clock trunks than their non-default spacing (217 pairs by `make eco_ndr_spacing`), which sign-off does not check. Run 14 (runs/14_ndr_spacing.rst, branch `exp-ndr`, commit d4a98ad) holds that spacing in the held route: 0 pairs, with SIGNOFF PASS, the `--release` run and its ten own checks passing in its own working build at setup +0.441 ns; it is not in release 1.2, and no fresh clone has built it. Runs 10 to 12 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst, runs/12_eco_patches.rst) record the ECO's layouts up to the one signed off.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
@@ -41,9 +41,9 @@ Two items stand in signoff/pending with a `tool:` reason, and sign-off passes wi
 
 R09 is run 09, the `make signoff` of release 1.1 (commit ca948ac) in a fresh clone, with the release run on the same layout (runs/09_release_1_1.rst). Slack is sign-off's, on its own extraction with 5% OCV, which leaves the fill out. The worst paths behind each figure are in runs/08_release.rst and views/release_1_1/hog_detector_path_report.rst, and they are unchanged in release 1.1.
 
-Release 1.2 beside release 1.1, from sign-off of run 12b on the working build (runs/12_eco_patches.rst):
+Release 1.2 beside release 1.1, from sign-off of run 15 in a fresh clone (runs/15_release_1_2_clean.rst), whose figures equal those of run 12b on the working build (runs/12_eco_patches.rst):
 
-| Figure | Release 1.1 (R09) | Release 1.2 (run 12b) |
+| Figure | Release 1.1 (R09) | Release 1.2 (run 15) |
 |---|---|---|
 | setup, slow corner, `func` | +0.342 ns | +0.373 ns |
 | worst setup into `record_data` (bound: at most 10 ps below release 1.1) | +0.342 ns | +1.040 ns |
@@ -71,11 +71,10 @@ Closed:
 - the kit's fill rules, shown to be in its DRC deck (`make kit_probe`)
 - the whole sign-off run in both modes with the density rules, and the project's own checks (checks/)
 - RTL freeze, release 1.0 and release 1.1
-- release 1.2 on the working build (run 12b, SIGNOFF PASS and ten own checks): the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
+- release 1.2 (commit f4588d1, run 15: a fresh clone's `make signoff` with SIGNOFF PASS for both configurations and every own check passing on both layouts): the level-end marker specified, its RTL, model, case and bench patches in eco/ with their function checks in CI (15 min 6 s for all of `make ci`), the ECO stages from the patched synthesis to the ECO's GDS and views, the `[frozen]` table and its `except` list, the ECO's goals on `nets_rerouted` and `cells_added` (met in runs 11 and 12 by the held route and the kept twins), and the off-grid clock-to-output check in `check_views`
 
 Open:
-- release 1.2 (the level-end marker ECO): in a fresh clone (run 13) `make signoff` rebuilt both layouts byte for byte and signed off release 1.1, but the ECO's sign-off run was killed for lack of memory, with a third sign-off run beside the pair; the ECO is shown to sign off in the working build (run 12b), and a clean checkout's `make signoff`, with nothing else running, has still to sign it off
-- the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is)
+- the ECO's path report names its final DEF as build/final.def in its opening line, though the SHA-256 that it gives is that of build/eco/final.def (flow/path_report.tcl, a release 1.1 script left as it is in release 1.2; the branch `exp-ndr` names build/eco/final.def)
 - the ECO's new wires keep only the LEF's spacing from held wires of the clock trunks, whose non-default rule asks for twice that: 217 pairs closer than the rule in run 12b (218 in run 12a) against 64 in release 1.1 by the same estimate (`make eco_ndr_spacing`, runs/12_eco_patches.rst); sign-off's routing check does not hold the rule. Obstructions grown around the held trunk wires in the held route gave 0 pairs in run 14's working build (branch `exp-ndr`, commit d4a98ad), with SIGNOFF PASS, the `--release` run and its ten own checks passing, but without a fresh clone
 - the ECO's held route releases a kept net wherever the router cannot reach a pin past it (71 nets in the patch route of run 12, 38 in its first repair round), and eco/pin_access.py does not model the router's own choice of access point or the supply via stacks
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
