@@ -78,7 +78,17 @@ The ECO's own checks, on the ECO's files, its sign-off run and the committed vie
 Release run
 -----------
 
-The ECO's layout of this run is byte for byte that of run 12b (final DEF, final GDS, netlist, views), on which ``signoff run signoff/hog_detector_eco.toml --release -j 12`` gave ``SIGNOFF PASS hog_detector_eco: 32 passed; not applicable: levels, faults``, with ``record`` 16 of 16 against runs/signoff.csv (runs/12_eco_patches.rst). The same command on this clone's build (``-j 7``, into its own output folder) had not ended when this record was written.
+The ECO's layout of this run is byte for byte that of run 12b (final DEF, final GDS, netlist, views), on which ``signoff run signoff/hog_detector_eco.toml --release -j 12`` gave ``SIGNOFF PASS hog_detector_eco: 32 passed; not applicable: levels, faults``, with ``record`` 16 of 16 against runs/signoff.csv (runs/12_eco_patches.rst). The same command on this clone's build, ``signoff run signoff/hog_detector_eco.toml --release -j 7`` into its own output folder, started after the sign-off pair and beside the own checks, gave::
+
+   PASS  lock         1 of 1 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1853 s
+   PASS  goals        4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS hog_detector_eco: 32 passed; not applicable: levels, faults
+
+A ``--release`` run leaves out the kit's extra DRC rules, which the sign-off run above checked.
 
 Open
 ----

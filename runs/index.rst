@@ -161,7 +161,7 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 956,497 um2 cells, 50.7%
    * - 15 release 1.2, clean rebuild
      - f4588d1
-     - ``make signoff`` from an empty build with nothing beside it: both layouts byte for byte those of runs 12b and 13; SIGNOFF PASS for release 1.1 (31 checks) and the ECO (32 checks, lock and record 16 of 16); 9 of 9 and 10 of 10 own checks; record path +1.040 ns (release 1.1 +0.342); 5 h 54 min, exit 0
+     - ``make signoff`` from an empty build with nothing beside it: both layouts byte for byte those of runs 12b and 13; SIGNOFF PASS for release 1.1 (31 checks) and the ECO (32 checks, lock and record 16 of 16); 9 of 9 and 10 of 10 own checks; the ECO at --release on the same build, SIGNOFF PASS (32 checks); record path +1.040 ns (release 1.1 +0.342); 5 h 54 min, exit 0
      - +0.373 (+0.236 with fill as ground)
      - 0
      - +0.039 (+0.047 with fill as ground)

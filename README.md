@@ -8,7 +8,7 @@ The routed design of release 1.1, whose wiring is that of release 1.0 (Metal1 to
 
 ## Status
 
-Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is commit f4588d1, and the design is **signed off** at it and handed over. In a fresh clone of that commit with an empty build folder and no other run beside it, `make signoff` (run 15, runs/15_release_1_2_clean.rst) rebuilt release 1.1's layout and the ECO's from the committed files, byte for byte those of the working build of run 12b, gave **SIGNOFF PASS** for both `hog_detector` (31 checks) and `hog_detector_eco` (32 checks, `lock` and `record` among them) side by side, and passed every own check on both layouts (9 of 9 for release 1.1, 10 of 10 for the ECO, the record path among them), in 5 h 54 min in all. On run 12b's layout, which run 15 rebuilt byte for byte, `signoff run signoff/hog_detector_eco.toml --release` gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable). Commit f4588d1 changes only records and documents against dd5cc4f, whose clone in run 13 (runs/13_release_1_2.rst) built the same layouts but whose ECO sign-off run was killed for lack of memory beside a third run. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. Against the targets set before the ECO first ran, it adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. The ECO's new wires come closer to the clock trunks than their non-default spacing (217 pairs by `make eco_ndr_spacing`), which sign-off does not check. Run 14 (runs/14_ndr_spacing.rst, branch `exp-ndr`, commit d4a98ad) holds that spacing in the held route: 0 pairs, with SIGNOFF PASS, the `--release` run and its ten own checks passing in its own working build at setup +0.441 ns; it is not in release 1.2, and no fresh clone has built it. Runs 10 to 12 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst, runs/12_eco_patches.rst) record the ECO's layouts up to the one signed off.
+Release 1.2, the level-end marker record as a functional ECO on the release 1.1 database, is commit f4588d1, and the design is **signed off** at it and handed over. In a fresh clone of that commit with an empty build folder and no other run beside it, `make signoff` (run 15, runs/15_release_1_2_clean.rst) rebuilt release 1.1's layout and the ECO's from the committed files, byte for byte those of the working build of run 12b, gave **SIGNOFF PASS** for both `hog_detector` (31 checks) and `hog_detector_eco` (32 checks, `lock` and `record` among them) side by side, and passed every own check on both layouts (9 of 9 for release 1.1, 10 of 10 for the ECO, the record path among them), in 5 h 54 min in all. On the clone's layout, `signoff run signoff/hog_detector_eco.toml --release` also gave SIGNOFF PASS (32 checks passed, `record` 16 of 16 against runs/signoff.csv, levels and faults not applicable), as it had on run 12b's. Commit f4588d1 changes only records and documents against dd5cc4f, whose clone in run 13 (runs/13_release_1_2.rst) built the same layouts but whose ECO sign-off run was killed for lack of memory beside a third run. What it changes for the chip: CONTROL bit 1 `level_marker` asks for a marker record after the last record of every accepted start of level, ID reads `32'h484F_4702`, and the block's outline, pins, pin order, placement of every release 1.1 cell and clock tree stay as they were (sign-off's `frozen`, 7 of 7); a release 1.1 host sees only the new ID (doc/interface.rst, "Release 1.1 hosts"). Its LEF and Liberty views are in views/ and its path report in doc/path_report.rst; release 1.1's stay in views/release_1_1/. Against the targets set before the ECO first ran, it adds 476 cells, removes 136 and reroutes 1,129 nets (goals 700 and 1,200): only the nets whose pins changed are routed, in a scratch database where every other wire, with the router's RECT patches, is held as a special wire and spliced back unchanged. Sign-off reads setup +0.373 ns and hold +0.039 ns, DRC with the kit's full deck and LVS are clean, and the worst setup path into `record_data` is +1.040 ns against release 1.1's +0.342 ns, after two buffers on its slow start-cell drivers. The ECO's new wires come closer to the clock trunks than their non-default spacing (217 pairs by `make eco_ndr_spacing`), which sign-off does not check. Run 14 (runs/14_ndr_spacing.rst, branch `exp-ndr`, commit d4a98ad) holds that spacing in the held route: 0 pairs, with SIGNOFF PASS, the `--release` run and its ten own checks passing in its own working build at setup +0.441 ns; it is not in release 1.2, and no fresh clone has built it. Runs 10 to 12 (runs/10_eco_marker.rst, runs/11_eco_held_route.rst, runs/12_eco_patches.rst) record the ECO's layouts up to the one signed off.
 
 Release 1.1 is commit ca948ac, and the design is **signed off** at it. Its RTL, netlist and wiring are those of release 1.0 (commit 2c788d0). The metal fill now sits in the database that sign-off reads, and the hand-off views carry pin access, antenna data and timing over a stated range of input transitions. In a fresh clone with an empty build folder, `make signoff` rebuilt the layout from synthesis in 34 minutes, gave SIGNOFF PASS with the kit's full deck (862 rules and the density rules, 31 checks passed) and passed the nine own checks, in 1 h 40 min in all. On the same layout, byte for byte, `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS (31 checks passed, 3 not applicable). The run record is runs/09_release_1_1.rst, and runs/08_release.rst records release 1.0.
 
