@@ -33,6 +33,10 @@ The clone ran from 04:49 to 10:43 UTC, 5 h 54 min in all, and exited 0. The sess
      - 33 min
      - release 1.1: 0 of 9 own checks failed; the ECO: 0 of 10 failed
 
+The clone's picture of the ECO's routed layout without fill is byte for byte doc/images/routed_eco_12b.png:
+
+.. image:: ../doc/images/routed_eco_12b.png
+
 The two sign-off runs held 11.1 and 9.8 GB at most in their main processes, and the machine had 11 GB free at its fullest, while both DRC runs and their extra decks were going.
 
 Sign-off
