@@ -14,6 +14,7 @@
     "rtl/hog_sequencer.sv",
     "rtl/hog_window_acc.sv",
     "rtl/hog_det_queue.sv",
+    "rtl/hog_level_marker.sv",
     "rtl/hog_config.sv",
     "rtl/hog_ring_stop.sv",
     "rtl/hog_detector.sv"
@@ -60,7 +61,7 @@
       "+test=wide",
       "+test=tall",
       "+test=odd",
-      "+test=gaps",
+      "+test=gaps +seed=3",
       "+test=errors",
       "+test=refused",
       "+test=core_reset",

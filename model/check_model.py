@@ -103,18 +103,22 @@ def scalar_level(image, words):
     return hist, features, scores
 
 
-def scalar_records(levels, words):
+def scalar_records(levels, words, marker=False):
     records = []
     for level, image, threshold in levels:
         image = [[int(sample) for sample in line] for line in image]
         height, width = len(image), len(image[0])
-        if not (48 <= width <= 1280 and 96 <= height <= 720):
-            continue
-        _, _, scores = scalar_level(image, words)
-        for row, score_row in enumerate(scores):
-            for col, score in enumerate(score_row):
-                if score >= threshold:
-                    records.append((level << 56) | (row << 44) | (col << 32) | (score & 0xFFFFFFFF))
+        dropped = not (48 <= width <= 1280 and 96 <= height <= 720)
+        count = 0
+        if not dropped:
+            _, _, scores = scalar_level(image, words)
+            for row, score_row in enumerate(scores):
+                for col, score in enumerate(score_row):
+                    if score >= threshold:
+                        records.append((level << 56) | (row << 44) | (col << 32) | (score & 0xFFFFFFFF))
+                        count += 1
+        if marker:
+            records.append((1 << 63) | (int(dropped) << 62) | (level << 56) | count)
     return records
 
 
@@ -204,6 +208,14 @@ def check_limits():
         if records != scalar or [hog_model.decode_record(word)[3] for word in records] != [score] * 2:
             print("limits: knots all %d do not give the score %d in every window" % (knot, score))
             failures += 1
+    # MARKER FIELDS
+    for width, height, level, word in ((1280, 720, 15, 0x8F00000000002FD5), (47, 96, 3, 0xC300000000000000),
+                                       (48, 721, 0, 0xC000000000000000)):
+        image = np.zeros((height, width), dtype=np.int64)
+        stream = hog_model.detections([(level, image)], knots, lowest, marker=True)
+        if stream[-1] != word or len(stream) != (word & 0xFFFFFFFF) + 1:
+            print("limits: marker of a %dx%d level is %016x, not %016x" % (width, height, stream[-1], word))
+            failures += 1
     print("limits: %s" % ("ok" if not failures else "%d mismatches" % failures))
     return failures
 
@@ -234,6 +246,13 @@ def check_case(directory):
             problems.append("scalar reference gives %d records, expected.hex has %d" % (len(scalar), len(expected)))
     if hog_model.case_records(case) != expected:
         problems.append("the vectorized model does not reproduce expected.hex")
+    marked = case["marked"]
+    if marked is None:
+        problems.append("marked.hex is missing")
+    elif marked != scalar_records(case["levels"], words, marker=True):
+        problems.append("marked.hex differs from the scalar reference with the marker on")
+    elif hog_model.case_records(case, marker=True) != marked:
+        problems.append("the vectorized model does not reproduce marked.hex")
 
     windows = 0
     sizes = []

@@ -182,6 +182,11 @@ def record(level, row, col, score):
     return ((level & 0xFF) << 56) | ((row & 0xFFF) << 44) | ((col & 0xFFF) << 32) | (score & 0xFFFFFFFF)
 
 
+def marker_record(level, geometry_drop, count):
+    """64-bit level-end marker: [63] 1, [62] geometry drop, [59:56] level index, [31:0] window record count."""
+    return (1 << 63) | (int(bool(geometry_drop)) << 62) | ((level & 0xF) << 56) | (count & 0xFFFFFFFF)
+
+
 def decode_record(word):
     """(level, row, column, score) of a 64-bit record."""
     score = word & 0xFFFFFFFF
@@ -200,10 +205,20 @@ def level_records(level, image, knots, threshold):
     return [record(level, int(r), int(c), int(scores[r, c])) for r, c in zip(rows, cols)]
 
 
-def detections(levels, knots, threshold):
+def level_stream(level, image, knots, threshold, marker):
+    """Records of one level, followed by its marker when the level has the marker on."""
+    records = level_records(level, image, knots, threshold)
+    if marker:
+        height, width = np.shape(image)
+        records.append(marker_record(level, not valid_geometry(width, height), len(records)))
+    return records
+
+
+def detections(levels, knots, threshold, marker=False):
     """Records of a sequence of (level index, image) pairs, in the order sent.
 
-    threshold is one signed value for every level, or a sequence with one per level.
+    threshold is one signed value for every level, or a sequence with one per level. With marker, every level
+    ends in its level-end marker.
     """
     levels = list(levels)
     if np.ndim(threshold) == 0:
@@ -211,7 +226,7 @@ def detections(levels, knots, threshold):
     knots = as_knots(knots)
     records = []
     for (level, image), level_threshold in zip(levels, threshold):
-        records.extend(level_records(level, image, knots, level_threshold))
+        records.extend(level_stream(level, image, knots, level_threshold, marker))
     return records
 
 
@@ -301,12 +316,17 @@ def parse_level_line(line):
 
 
 def load_case(directory):
-    """A case directory as a dict: levels [(index, image, threshold)], words, expected, summary."""
+    """A case directory as a dict: levels [(index, image, threshold)], words, expected, marked, summary.
+
+    marked is None where the case has no marked.hex.
+    """
     summary = read_hex(os.path.join(directory, "summary.hex"))
     level_lines = read_hex(os.path.join(directory, "levels.hex"))
     words = read_hex(os.path.join(directory, "table.hex"))
     pixels = np.array(read_hex(os.path.join(directory, "pixels.hex")), dtype=np.int64)
     expected = read_hex(os.path.join(directory, "expected.hex"))
+    marked_path = os.path.join(directory, "marked.hex")
+    marked = read_hex(marked_path) if os.path.exists(marked_path) else None
     if len(words) != TABLE_ADDRESSES:
         raise ValueError("%s: table.hex has %d words" % (directory, len(words)))
 
@@ -321,15 +341,15 @@ def load_case(directory):
         start += width * height
     if start != pixels.size:
         raise ValueError("%s: pixels.hex has %d extra samples" % (directory, pixels.size - start))
-    return {"levels": levels, "words": words, "expected": expected, "summary": summary}
+    return {"levels": levels, "words": words, "expected": expected, "marked": marked, "summary": summary}
 
 
-def case_records(case):
-    """Records of a loaded case, each level at its own threshold."""
+def case_records(case, marker=False):
+    """Records of a loaded case, each level at its own threshold, with or without the level-end markers."""
     knots = words_to_knots(case["words"])
     records = []
     for level, image, threshold in case["levels"]:
-        records.extend(level_records(level, image, knots, threshold))
+        records.extend(level_stream(level, image, knots, threshold, marker))
     return records
 
 
@@ -340,6 +360,8 @@ def main(argv=None):
     parser.add_argument("case", help="case directory, for example tests/cases/basic")
     parser.add_argument("--compare", action="store_true", help="compare with expected.hex and set the exit code")
     parser.add_argument("--scores", action="store_true", help="print every window score of every level")
+    parser.add_argument("--marker", action="store_true",
+                        help="with the level-end marker on for every level, compared with marked.hex")
     args = parser.parse_args(argv)
 
     case = load_case(args.case)
@@ -352,21 +374,26 @@ def main(argv=None):
                 print(" ".join("%7d" % value for value in row))
         return 0
 
-    records = case_records(case)
+    records = case_records(case, args.marker)
     if not args.compare:
         for word in records:
             print("%016x" % word)
         return 0
 
-    if records == case["expected"]:
+    name = "marked.hex" if args.marker else "expected.hex"
+    wanted = case["marked"] if args.marker else case["expected"]
+    if wanted is None:
+        print("%s: the case has no %s" % (args.case, name))
+        return 1
+    if records == wanted:
         print("%s: %d records match" % (args.case, len(records)))
         return 0
-    for index, (model, expected) in enumerate(zip(records, case["expected"])):
+    for index, (model, expected) in enumerate(zip(records, wanted)):
         if model != expected:
-            print("%s: record %d is %016x, expected.hex has %016x" % (args.case, index, model, expected))
+            print("%s: record %d is %016x, %s has %016x" % (args.case, index, model, name, expected))
             break
     else:
-        print("%s: model gives %d records, expected.hex has %d" % (args.case, len(records), len(case["expected"])))
+        print("%s: model gives %d records, %s has %d" % (args.case, len(records), name, len(wanted)))
     return 1
 
 

@@ -14,7 +14,8 @@ EVERY_WINDOW = hog_model.SCORE_MIN
 
 # CASES
 # Each level is (width, height, level index). The threshold is a number, or "third" for the score that about a
-# third of the case's windows reach. Every case has its own scene and table seeds.
+# third of the case's windows reach, or a list with one threshold a level, where ("above", N) is one more than the
+# best score of level N. Every case has its own scene and table seeds.
 CASES = [
     {"name": "workload", "levels": [(208, 160, 2)], "threshold": EVERY_WINDOW,
      "scene_seed": 1101, "table_seed": 2101, "table": "mixed"},
@@ -32,6 +33,11 @@ CASES = [
      "scene_seed": 1107, "table_seed": 2107, "table": "mixed"},
     {"name": "sweep", "levels": [(56, 104, 8), (120, 96, 9)], "threshold": 0,
      "scene_seed": 1108, "table_seed": 2108, "table": "extreme"},
+    # Level-end marker, on the table of case small: a 104x104 level whose 16 records fill the queue and a level
+    # after it, then a level with no record, one dropped for its width and one with records, back to back.
+    {"name": "marker", "levels": [(104, 104, 4), (48, 96, 7), (48, 96, 9), (40, 96, 10), (56, 104, 11)],
+     "threshold": [EVERY_WINDOW, EVERY_WINDOW, ("above", 2), ("above", 2), ("above", 2)],
+     "scene_seed": 1115, "table_seed": 2102, "table": "extreme", "quiet_levels": [2]},
 ]
 
 TABLE_KINDS = {
@@ -178,16 +184,27 @@ def build_case(case):
     if threshold == "third":
         scores = [hog_model.level_scores(image, knots).ravel().tolist() for image in images]
         threshold = third_threshold(scores)
+    if isinstance(threshold, list):
+        thresholds = []
+        for level_threshold in threshold:
+            if isinstance(level_threshold, tuple):
+                thresholds.append(int(hog_model.level_scores(images[level_threshold[1]], knots).max()) + 1)
+            else:
+                thresholds.append(level_threshold)
+    else:
+        thresholds = [threshold] * len(images)
 
     levels = [(index, image) for (_, _, index), image in zip(case["levels"], images)]
-    records = hog_model.detections(levels, knots, threshold)
-    return knots, images, threshold, records
+    records = hog_model.detections(levels, knots, thresholds)
+    marked = hog_model.detections(levels, knots, thresholds, marker=True)
+    return knots, images, thresholds, records, marked
 
 
-def write_case(directory, case, knots, images, threshold, records):
+def write_case(directory, case, knots, images, thresholds, records, marked):
     os.makedirs(directory, exist_ok=True)
     samples = sum(image.size for image in images)
-    level_lines = [hog_model.level_line(width, height, index, threshold) for width, height, index in case["levels"]]
+    level_lines = [hog_model.level_line(width, height, index, threshold)
+                   for (width, height, index), threshold in zip(case["levels"], thresholds)]
     pixels = np.concatenate([image.ravel() for image in images]).tolist()
 
     hog_model.write_hex(os.path.join(directory, "summary.hex"), [len(images), samples, len(records)], 8)
@@ -195,6 +212,7 @@ def write_case(directory, case, knots, images, threshold, records):
     hog_model.write_hex(os.path.join(directory, "table.hex"), hog_model.knots_to_words(knots), 16)
     hog_model.write_hex(os.path.join(directory, "pixels.hex"), pixels, 2)
     hog_model.write_hex(os.path.join(directory, "expected.hex"), records, 16)
+    hog_model.write_hex(os.path.join(directory, "marked.hex"), marked, 16)
 
 
 def main(argv=None):
@@ -214,7 +232,14 @@ def main(argv=None):
     for case in CASES:
         if args.names and case["name"] not in args.names:
             continue
-        knots, images, threshold, records = build_case(case)
+        knots, images, thresholds, records, marked = build_case(case)
+
+        # A level that must stay quiet has no record, and every other valid level has one.
+        for number, ((width, height, index), image) in enumerate(zip(case["levels"], images)):
+            count = len(hog_model.level_records(index, image, knots, thresholds[number]))
+            quiet = number in case.get("quiet_levels", [])
+            if hog_model.valid_geometry(width, height) and "quiet_levels" in case and (count == 0) != quiet:
+                raise SystemExit("%s: level %d has %d records" % (case["name"], number, count))
 
         bins = set()
         saturated = 0
@@ -227,13 +252,14 @@ def main(argv=None):
         if bins != set(range(hog_model.BINS)) or not saturated:
             raise SystemExit("%s: the scene misses bins %s or the saturated magnitude" % (case["name"], set(range(9)) - bins))
 
-        write_case(os.path.join(args.out, case["name"]), case, knots, images, threshold, records)
+        write_case(os.path.join(args.out, case["name"]), case, knots, images, thresholds, records, marked)
         windows = 0
         for width, height, _ in case["levels"]:
             _, _, _, _, window_rows, window_cols = hog_model.grid_size(width, height)
             windows += window_rows * window_cols
         sizes = " ".join("%dx%d@%d" % level for level in case["levels"])
-        print("%-9s %-34s windows %4d  records %4d  threshold %d" % (case["name"], sizes, windows, len(records), threshold))
+        shown = ",".join(str(value) for value in sorted(set(thresholds)))
+        print("%-9s %-34s windows %4d  records %4d  threshold %s" % (case["name"], sizes, windows, len(records), shown))
     print("cases written to %s in %.1f s" % (args.out, time.time() - start))
     return 0
 

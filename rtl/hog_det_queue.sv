@@ -9,6 +9,9 @@ module hog_det_queue
   // RECORDS IN
   input  logic        record_push,
   input  logic [63:0] record_data,
+  input  logic        marker_select,
+  input  logic [63:0] marker_record,
+  output logic        marker_taken,
 
   // DETECTION STREAM
   output logic [63:0] det_tdata,
@@ -33,6 +36,8 @@ module hog_det_queue
   logic [63:0] store [STORE_DEPTH];    // entry outputs
   logic [4:0]  level_next;
   logic        pop;
+  logic        push;
+  logic [63:0] write_data;
   logic        push_accept;
   logic        store_empty;
   logic        output_free;
@@ -47,8 +52,13 @@ module hog_det_queue
   endfunction
 
   // TRANSFER DECISIONS
+  // No window record is pushed while the marker is selected, so the select
+  // alone steers the write port.
   assign pop = det_tvalid & det_tready;
-  assign push_accept = record_push & (~queue_full | pop);
+  assign push = record_push | marker_select;
+  assign write_data = marker_select ? marker_record : record_data;
+  assign push_accept = push & (~queue_full | pop);
+  assign marker_taken = marker_select & (~queue_full | pop);
   assign store_empty = queue_level <= 5'd1;
   assign output_free = ~det_tvalid | pop;
   assign load_from_store = output_free & ~store_empty;
@@ -107,7 +117,7 @@ module hog_det_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= record_data;
+      entry <= write_data;
     end
 
     assign store[i] = entry;
@@ -125,12 +135,12 @@ module hog_det_queue
     if (load_from_store) begin
       det_tdata <= store[read_slot];
     end else begin
-      det_tdata <= record_data;
+      det_tdata <= write_data;
     end
   end
 
-  // The scorer waits for LANES free entries, so a push never meets a full
-  // queue without a pop.
+  // The scorer waits for LANES free entries, so a window record never meets a
+  // full queue without a pop. The marker waits for a free entry instead.
   a_no_overflow : assert property (@(posedge clk) !record_push || !queue_full || det_tready);
 
 endmodule

@@ -61,6 +61,7 @@ module hog_detector
 
   // RING STOP AND CONFIGURATION
   logic                    ring_enable;
+  logic                    ring_level_marker;
   logic                    table_request;
   logic [19:0]             held_threshold;
   logic [LEVELS-1:0][10:0] held_geometry_width;
@@ -99,6 +100,7 @@ module hog_detector
     .ring_out_data           (ring_out_data),
     .ring_out_valid          (ring_out_valid),
     .ring_enable             (ring_enable),
+    .ring_level_marker       (ring_level_marker),
     .table_request           (table_request),
     .held_threshold          (held_threshold),
     .held_geometry_width     (held_geometry_width),
@@ -117,6 +119,9 @@ module hog_detector
   // DETECTION QUEUE
   logic        record_push;
   logic [63:0] record_data;
+  logic        marker_select;
+  logic [63:0] marker_record;
+  logic        marker_taken;
   logic [4:0]  queue_level;
   logic        queue_empty;
   logic        queue_almost_empty;
@@ -168,6 +173,9 @@ module hog_detector
     .scan_en            (scan_en),
     .record_push        (record_push),
     .record_data        (record_data),
+    .marker_select      (marker_select),
+    .marker_record      (marker_record),
+    .marker_taken       (marker_taken),
     .det_tdata          (det_tdata),
     .det_tvalid         (det_tvalid),
     .det_tready         (det_tready),
@@ -235,6 +243,29 @@ module hog_detector
     .addr       (lb_addr),
     .write_data (lb_write_data),
     .read_data  (lb_read_data)
+  );
+
+  // LEVEL-END MARKER
+  // The core is idle for a new level only once a due marker is in the queue.
+  logic sequencer_idle;
+  logic marker_due;
+
+  assign scorer_idle = sequencer_idle & ~marker_due;
+
+  hog_level_marker u_level_marker (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .ring_level_marker (ring_level_marker),
+    .level_start       (level_start),
+    .error_geometry    (error_geometry),
+    .level_index       (level_index),
+    .record_push       (record_push),
+    .front_idle        (front_idle),
+    .sequencer_idle    (sequencer_idle),
+    .marker_taken      (marker_taken),
+    .marker_due        (marker_due),
+    .marker_select     (marker_select),
+    .marker_record     (marker_record)
   );
 
   // CELL HISTOGRAMS
@@ -397,7 +428,7 @@ module hog_detector
     .update_block_cols (update_block_cols),
     .update_block_rows (update_block_rows),
     .acc_busy          (acc_busy),
-    .scorer_idle       (scorer_idle)
+    .scorer_idle       (sequencer_idle)
   );
 
   hog_sram_1024x64 u_tb0 (

@@ -27,6 +27,6 @@ package hog_pkg;
 
   // RING STOP
   localparam logic [7:0] RING_STOP_ADDRESS = 8'h48;
-  localparam logic [31:0] DETECTOR_ID = 32'h484F_4701;
+  localparam logic [31:0] DETECTOR_ID = 32'h484F_4702;
 
 endpackage

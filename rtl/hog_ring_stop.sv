@@ -14,6 +14,7 @@ module hog_ring_stop
 
   // TOWARD THE CORE
   output logic                    ring_enable,            // level, synchronized in the core
+  output logic                    ring_level_marker,      // level, synchronized in the core
   output logic                    table_request,          // toggle, synchronized in the core
   output logic [19:0]             held_threshold,         // held while enable is 1
   output logic [LEVELS-1:0][10:0] held_geometry_width,    // held while enable is 1
@@ -209,6 +210,7 @@ module hog_ring_stop
 
   // WRITE RULES
   logic       control_enable;
+  logic       control_marker;
   logic       write_refused;
   logic       request_outstanding;
   logic       word_pending;
@@ -225,6 +227,7 @@ module hog_ring_stop
   logic [7:0]  table_staging [8];
 
   assign ring_enable = control_enable;
+  assign ring_level_marker = control_marker;
 
   // The valid flag is left out of the rules on purpose. A held word that a
   // ring reset left valid is sent again as soon as core ready reads 1, which
@@ -274,6 +277,16 @@ module hog_ring_stop
       end
     end else if ((config_write && config_blocked) || (commit_write && commit_blocked)) begin
       write_refused <= 1'b1;
+    end
+  end
+
+  // The marker bit is taken from every CONTROL write, even one whose enable
+  // set is refused.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      control_marker <= 1'b0;
+    end else if (write_byte && select_control) begin
+      control_marker <= ring_in_data[1];
     end
   end
 
@@ -422,7 +435,7 @@ module hog_ring_stop
         16'h0001: read_value = DETECTOR_ID[15:8];
         16'h0002: read_value = DETECTOR_ID[23:16];
         16'h0003: read_value = DETECTOR_ID[31:24];
-        ADDRESS_CONTROL: read_value = {7'd0, control_enable};
+        ADDRESS_CONTROL: read_value = {6'd0, control_marker, control_enable};
         ADDRESS_STATUS: read_value = {1'b0, errors_sync, write_refused, core_ready_sync, idle_sync};
         ADDRESS_QUEUE: read_value = {3'd0, queue_level_read};
         ADDRESS_QUEUE + 16'd1: read_value = {4'd0, queue_flags_sync};
