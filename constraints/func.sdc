@@ -78,8 +78,8 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
 # port-to-synchronizer wire short, and the synchronizer rules out hold.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asserted asynchronously and released through its synchronizer on ring_clk. The bound of one
-# ring period covers the recovery of the synchronizer flops, and the synchronizer rules out hold.
+# ring_rst_n is asynchronous to ring_clk and likewise reaches only its synchronizer. The bound of one ring period
+# keeps that wire short, and the synchronizer rules out hold.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -63,8 +63,8 @@ set_output_delay -clock ring_clk -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay -clock ring_clk -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
-# Both resets are asynchronous and released through synchronizers inside the block. Their bounds keep the wire from
-# the pin to the synchronizer short, and the synchronizers rule out hold.
+# Both resets are asynchronous and pass synchronizers inside the block, which assert and release them at clock edges.
+# Their bounds keep the wire from the pin to the synchronizer short, and the synchronizers rule out hold.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -39,20 +39,17 @@ module hog_detector
   logic core_rst_n;
   logic stop_rst_n;
 
-  // The core reset is taken at clk edges only, so no SRAM pin moves between
-  // edges while the reset asserts.
-  hog_reset_sync #(
-    .ASYNC_ASSERT (1'b0)
-  ) u_core_reset_sync (
+  // Both resets assert and release at edges of their own clock. No SRAM pin
+  // then moves between clk edges, and no clock-gate enable of a kept ring
+  // register or ring output moves between ring_clk edges.
+  hog_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (core_rst_n)
   );
 
-  hog_reset_sync #(
-    .ASYNC_ASSERT (1'b1)
-  ) u_ring_reset_sync (
+  hog_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .scan_mode  (scan_mode),

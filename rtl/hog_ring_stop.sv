@@ -128,6 +128,8 @@ module hog_ring_stop
 
   // FRAME PARSING
   logic        input_aligned;      // an idle input cycle seen since reset
+  logic        input_was_idle;     // input idle at the last edge, reset or not
+  logic        frame_start;
   logic [2:0]  byte_index;         // 0 to 3 header, 4 data
   logic        frame_match;
   logic        frame_write;
@@ -139,10 +141,18 @@ module hog_ring_stop
   logic        write_byte;
   logic        read_byte;
 
-  assign byte_valid = ring_in_valid & input_aligned;
+  assign frame_start = input_aligned | input_was_idle;
+  assign byte_valid = ring_in_valid & frame_start;
   assign data_byte = byte_valid & (byte_index == DATA_BYTE);
   assign write_byte = data_byte & frame_write;
   assign read_byte = data_byte & frame_read;
+
+  // The idle cycles inside a ring reset count as the gap before a frame, so
+  // this flop has no reset. A frame that was still valid when the reset ended
+  // is taken only after the next idle cycle.
+  always_ff @(posedge ring_clk) begin
+    input_was_idle <= ~ring_in_valid;
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -158,7 +168,8 @@ module hog_ring_stop
       frame_match <= 1'b0;
       frame_write <= 1'b0;
       frame_read <= 1'b0;
-    end else if (input_aligned) begin
+    end else if (frame_start) begin
+      input_aligned <= 1'b1;
       case (byte_index)
         3'd0: begin
           frame_match <= ring_in_data == RING_STOP_ADDRESS;

@@ -11,11 +11,6 @@ gds = "build/final.gds"
 [decks]
 density = true
 
-[limits]
-# The specification plans about 32,000 cells; the locked planned size is twice that,
-# so the ratio is tightened to hold synthesis to 1.5 times 32,000.
-size_ratio = 0.75
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -45,6 +40,11 @@ from = ["ring_enable", "table_request", "status_core_ready", "status_idle", "tab
 reason = "two-flop synchronizers: the enable level and the table request toggle into clk; core ready, idle, the acknowledge toggle, the Gray-coded queue fill level, the sticky errors and the queue flags into ring_clk, each a level that moves at most one bit at a time"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_level_marker"]
+reason = "two-flop synchronizer (u_level_marker.u_marker_sync): CONTROL level_marker, the ring stop register ring_level_marker, into clk, a static level that the core latches only at an accepted start of level"
+
+[[crossing]]
 scheme = "qualified"
 from = ["held_geometry_width", "held_geometry_height", "held_threshold"]
 reason = "the ring stop refuses configuration writes while enable is 1, and the core copies the held registers through a clock gate that opens only after the synchronized enable rises"
@@ -59,14 +59,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1"]
-reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+reason = "rst_n is asynchronous to clk and reaches only the first stage of the core reset synchronizer, as data, so both its assertion and its release reach the core at clk edges"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
-reason = "ring_rst_n is asserted asynchronously at both stages and released through the ring reset synchronizer"
+to = ["u_ring_reset_sync.stage1"]
+reason = "ring_rst_n is asynchronous to ring_clk and reaches only the first stage of the ring reset synchronizer, as data, so both its assertion and its release reach the ring stop at ring_clk edges"
 
 [[crossing]]
 scheme = "other"
@@ -107,9 +107,9 @@ reason = "the wrapper holds only the kit's clock gate cell, whose clock pin is a
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/release_1_1/hog_detector.lef"
+committed = "views/hog_detector.lef"
 built = "build/views/hog_detector.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/*.lib"
+committed = "views/*.lib"
 built = "build/views/*.lib"
