@@ -31,11 +31,17 @@ Bench runs
 
 The top-level testbench ``tb/hog_detector_tb.sv`` sees the detector only at its ports. It programs the detector over the register ring exactly as the interface note describes: frames to stop ``8'h48``, little-endian registers, threshold and geometry first, table words streamed eight bytes a word in one frame per bank, a read-back of ``TABLE_ADDRESS`` and ``write_refused``, and the enable last. It sends each case's levels and compares every record with ``expected.hex``, in order, and the record count. The normal table load writes TB0 words 0 to 990 and TB1 words 0 to 989, which is 1,981 words, an odd count.
 
-``clk`` runs at ``+period_ns`` (10 ns unless given) and ``ring_clk`` at 40 ns with a random phase. Every reset the bench applies is 320 ns long, the specification's minimum, and starts at a random time. Inputs change at falling edges and outputs are sampled at rising edges. The bench plays the rest of the ring: ``tb/hog_ring_monitor.sv`` checks every byte on ``ring_out`` against the ``ring_in`` byte of the cycle before, and fails when an output frame starts in the middle of an input frame. The bench also checks that ``pix_tready`` and ``det_tvalid`` are low from the third ``clk`` edge of a core reset, and that a record waiting at the port never changes.
+``clk`` runs at ``+period_ns`` (10 ns unless given) and ``ring_clk`` at 40 ns with a random phase. Every reset the bench applies is 320 ns long, the specification's minimum, and starts at a random time. A ring reset whose checks count edges falls well between two ``ring_clk`` edges. Inputs change at falling edges and outputs are sampled at rising edges. The bench plays the rest of the ring: ``tb/hog_ring_monitor.sv`` checks every byte on ``ring_out`` against the ``ring_in`` byte of the cycle before, and fails when an output frame starts in the middle of an input frame. Around each ring reset it holds the stop to the interface note's edges, counting the first ``ring_clk`` edge after a fall or a rise of ``ring_rst_n`` as edge 1:
+
+- ``ring_out_valid`` and ``ring_out_data`` change only at ``ring_clk`` edges, so never between the fall and the next edge.
+- The byte taken at edge 1 after the fall is passed on, and both outputs read 0 from edge 3 after the fall up to edge 3 after the rise.
+- After the rise, every byte from the first idle input at edge 2 or later on is passed on. Bytes of a frame still valid at edge 2 are not.
+
+A fall in the same time step as an edge may count from either, and the monitor then holds only what both allow. The bench also checks that ``pix_tready`` and ``det_tvalid`` are low from the third ``clk`` edge of a core reset, and that a record waiting at the port never changes.
 
 At every sample offered while no level is in progress (each start of level and each orphan sample, in every run) the bench counts the ``clk`` edges at which the sample waits with ``pix_tready`` low, and fails if ``pix_tready`` is high there before a sample is offered. The interface note's start-of-level wait is checked exactly (3 edges, taken at the fourth) where the host knows the core is idle and enabled when the sample is first offered: a STATUS read has shown ``idle`` and ``core_ready`` at least two ``ring_clk`` cycles after a CONTROL read that showed the enable, with no sample taken, no reset and no CONTROL write since. Every other such sample must wait at least 3 edges. Each run fails unless at least one sample was checked exactly. The check was seen to fail on the shortened wait of mutant 2 in all twelve runs, and on a copy of the gradient unit whose ``pix_tready`` is high in its wait state.
 
-Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take about 18 s together in Verilator (17.7 s in the sign-off run of commit a13f8e0), inside the 40 s that sign-off allows. With that bench every run also passes on the synthesized and final netlists of run 05 and of release 1.0 (run 08, commit 2c788d0), from three random starts and from all ones (sign-off's netlist simulation, 24 of 24).
+Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, which defaults to a value derived from the run name, so a run repeats exactly. Each run has a clk-cycle watchdog and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the record, register or cycle concerned. The twelve runs take 30.1 s of simulation together (``rtl_simulation_s`` of ``signoff run signoff/hog_detector.toml --only design,bench,coverage`` on the RTL of commit 975c0d2), inside the 40 s that sign-off allows. The bench of commit a13f8e0 took 17.7 s, and every run of it also passed on the synthesized and final netlists of run 05 and of release 1.0 (run 08, commit 2c788d0), from three random starts and from all ones (sign-off's netlist simulation, 24 of 24).
 
 .. list-table::
    :header-rows: 1
@@ -66,14 +72,16 @@ Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, wh
      - Case ``basic``: samples before any start of level, a core reset that clears the stream error bits, a level with ``pix_tlast`` early and missing, a level with a start of level inside it, and levels of 40x120 and 48x721 followed at once by a good level. Each sets only its own sticky bit, the bad levels give no record, and every good level matches.
      - stream errors
    * - ``refused``
-     - Case ``basic``: THRESHOLD, GEOMETRY, a table commit and a configuration burst while enabled and idle, then THRESHOLD, GEOMETRY, a table commit and an enable set while busy. Each sets ``write_refused`` and leaves its register, and ``TABLE_ADDRESS`` keeps its value. Writes to ``TABLE_ADDRESS`` and ``TABLE_DATA`` bytes 0 to 6 while busy are taken without ``write_refused``. A ring reset in mid-level is followed at once by reprogramming. The level in progress matches, and a level after a partial reload matches.
+     - Case ``basic``: THRESHOLD, GEOMETRY, a table commit and a configuration burst while enabled and idle, then THRESHOLD, GEOMETRY, a table commit and an enable set while busy. Each sets ``write_refused`` and leaves its register, and ``TABLE_ADDRESS`` keeps its value. Writes to ``TABLE_ADDRESS`` and ``TABLE_DATA`` bytes 0 to 6 while busy are taken without ``write_refused``. A ring reset in mid-level is followed by reprogramming from the third ``ring_clk`` edge after the rise, the first that takes a byte. The level in progress matches, and a level after a partial reload matches.
      - DR-9, R2-5
    * - ``core_reset``
      - Case ``workload``: core resets at random times up to 40 cycles after a table word commits, six at each word-count parity, and one inside a table frame that outlasts it, after which ``write_refused`` is set, ``TABLE_ADDRESS`` points at the first refused word and the host reloads from there. Then a core reset while pixels and records flow: earlier records are a prefix of the expected list, the queue is emptied, and the level, sent again from the first cycle after the reset, matches. Last, a core reset 5 cycles before a strip's records are due, during its final update: no record may follow.
      - DR-7, R2-2, R2-3
    * - ``ring_reset``
-     - Case ``basic``: a frame in the first cycle after a ring reset is either ignored or taken whole. A clean load of 1,981 words is followed, while scoring, by a ring reset in a frame for another stop, whose tail must not be passed on, and a second ring reset. Ring resets then follow table word commits at every clk cycle offset from 0 to 31 at both word-count parities, and enable sets at every offset from 0 to 23. The tables and configuration are then checked through a level.
-     - DR-5, DR-6, R2-4
+     - Case ``basic``, idle and then while scoring. After a ring reset with the input idle, a read of ID whose first byte is taken at the third ``ring_clk`` edge after the rise must show ``ring_out_valid`` from the fourth to the eleventh edge, with bytes 0 to 3 unchanged and ``02 47 4F 48`` after them. Writes of ``TABLE_ADDRESS`` (and, while idle, THRESHOLD) started there pass whole and read back, and a write started at the first or second edge is cut whole and changes nothing. While scoring, a ring reset in a frame for another stop must pass on exactly the bytes up to the one taken at the first edge after the fall. Ring resets then follow table word commits at every clk cycle offset from 0 to 31 at both word-count parities, and fall at every offset from 8 cycles before to 15 after the edge that takes an enable set.
+
+       Last, ring resets fall in write frames, each before a chosen byte. A frame from THRESHOLD through GEOMETRY to ``TABLE_ADDRESS`` is cut in five places, with CONTROL and ``write_refused`` set beforehand. Frames of five table words, over words that hold their inverse, are cut with the commit of one word at the edge before the fall or at the first, second or third edge after it, at both parities of the table request. The registers, ``TABLE_ADDRESS`` and ``TABLE_DATA`` must read back exactly the bytes taken up to the second edge, CONTROL and ``write_refused`` must read 0, and the rest of the frame, which runs past the release, must not be taken. The host reloads from the address read back. The tables and configuration are then checked through a level, in which a word left inverted would move every score.
+     - DR-5, DR-6, R2-4, ring reset edges
    * - ``resets``
      - Case ``basic``: core, ring and both resets twice each, in random order at random points of a level while the ring is busy, each followed by a matching level. Then both resets after eight table word commits, and a final level.
      - resets alone and together
@@ -83,7 +91,7 @@ Each run is selected by ``+test=NAME``. Random choices come from ``+seed=N``, wh
 
 A QUEUE read is checked against what the ports show. Pops are seen at the record port, but pushes are not. The fill level read must lie between the bounds the queue could have held in the four ring cycles before the byte was replaced: at least 1 while ``det_tvalid`` stayed high, at most the records not yet taken, no lower than the previous read less the pops since, and exactly the records not yet taken once STATUS has reported idle after the last sample. The flags are checked against the same bounds a cycle wider.
 
-The interface note does not say whether a table word whose commit is followed by a ring reset before its acknowledge returns is written. After a ring reset in a table load the bench therefore writes the word in flight again, which the specification allows, and checks that every other word and the read-back address survive.
+A table word committed at the first or second ``ring_clk`` edge after ``ring_rst_n`` falls is a normal commit, and ``ring_reset`` checks through its level that such a word arrives. The interface note does not say whether a word committed before the fall is written when the reset follows before its acknowledge returns. After such a reset the bench therefore writes the word in flight again, which the specification allows, and checks that every other word and the read-back address survive.
 
 Not covered by the bench:
 
@@ -93,7 +101,7 @@ Not covered by the bench:
 - A table commit refused only because the previous word is not yet acknowledged, since ring frames cannot pace words faster than the acknowledge. It is reached only through the core reset in ``core_reset``.
 - A read of the fill level exactly during a change of several bits. Register-level simulation has no skew between bits, so DR-4 rests on the bounds above and on the crossing check in sign-off.
 
-In ``workload`` the starts of consecutive strips must also be exactly 990 cycles apart, since the source is always valid and ``det_tready`` is high. The ring monitor fails if ``ring_out_valid`` is high at a ``ring_clk`` edge while ``ring_rst_n`` is held low.
+In ``workload`` the starts of consecutive strips must also be exactly 990 cycles apart, since the source is always valid and ``det_tready`` is high.
 
 Mutants
 -------
@@ -147,7 +155,7 @@ The patched model writes ``marked.hex`` into every case: each level's records fo
      - 3
      - records after the two levels without any
 
-Every level the bench sends is accepted at the edge that takes its first sample. The bench keeps the time of each change of ``level_marker`` that it causes: the ``ring_clk`` edge that takes a CONTROL byte, or the assertion of a ring reset. A level taken more than three ``clk`` periods after the last change (at the fourth edge or later) must end in exactly one marker if the bit was 1, and in none if it was 0. A level taken earlier may end in either, never in two. Each marker is compared whole with the model's, so the count, the level index and bit 62 are checked. It must follow the level's last window record, and a record of a later level before it fails the run, as does a marker that no level is owed. With the bit clear the stream is therefore exactly the released ``expected.hex``. Each run also fails unless it checked at least one marker.
+Every level the bench sends is accepted at the edge that takes its first sample. The bench keeps the time of each change of ``level_marker`` that it causes: the ``ring_clk`` edge that takes a CONTROL byte, or the second ``ring_clk`` edge after a ring reset falls, where the reset takes effect. A level taken more than three ``clk`` periods after the last change (at the fourth edge or later) must end in exactly one marker if the bit was 1, and in none if it was 0. A level taken earlier may end in either, never in two. Each marker is compared whole with the model's, so the count, the level index and bit 62 are checked. It must follow the level's last window record, and a record of a later level before it fails the run, as does a marker that no level is owed. With the bit clear the stream is therefore exactly the released ``expected.hex``. Each run also fails unless it checked at least one marker.
 
 The marker is on in all twelve runs. The cases of the change are folded into them:
 
@@ -183,7 +191,7 @@ The marker is on in all twelve runs. The cases of the change are folded into the
      - The level discarded by a core reset in mid-traffic, or in a final update, gives no marker. Level 0 of case ``marker`` fills the queue with ``det_tready`` low, and a core reset falls while its marker waits: no record or marker follows, QUEUE reads empty, and the level sent again ends in one marker.
      - reset while the marker waits
    * - ``ring_reset``
-     - Ring resets while scoring leave the level's marker. The CONTROL byte of the 24 enable sets around the configuration copy carries ``level_marker``. Then, with a level of case ``small`` offered while the enable is clear, one CONTROL byte sets both bits and a ring reset follows 0 to 11 ``clk`` cycles later. Where the level is taken it ends in at most one marker, as the rule above allows, and where it was not taken with a settled setting the next level must end in one marker.
+     - Ring resets while scoring leave the level's marker. The CONTROL byte of the 24 enable sets around the configuration copy carries ``level_marker``. Then, with a level of case ``small`` offered while the enable is clear, one CONTROL byte sets both bits and a ring reset falls at every ``clk`` cycle offset from 8 before to 3 after the edge that takes it. Where the level is taken it ends in at most one marker, as the rule above allows, and where it was not taken with a settled setting the next level must end in one marker.
      - DR-E2
    * - ``resets``
      - Core, ring and both resets in mid-level with the marker on.
@@ -192,7 +200,7 @@ The marker is on in all twelve runs. The cases of the change are folded into the
      - ID, CONTROL bit 1 read back after writes of ``FF``, ``03``, ``01`` and ``02``, cleared by a ring reset, and the QUEUE reads with the marker in the count.
      - registers
 
-In ``ring_reset`` the level was taken at 11 of the 12 offsets. At 1 to 3 cycles it was taken without a marker, at 4 and 5 cycles the setting was still crossing (one level had its marker and one had none), and from 6 cycles on it ended in one marker.
+In ``ring_reset`` with its default seed the level was taken at 8 of the 12 offsets. Where the reset took effect at the edge of the CONTROL byte (falls 8 to 5 cycles before it) the level was not taken. Where it took effect a ring cycle later (4 to 1 cycles before) the level was taken while the setting crossed and ended without a marker, and where it took effect two ring cycles later (0 to 3 cycles after) the level ended in one marker.
 
 We ran ``make eco_sources`` and then sign-off on the patched copy (``hog_detector_eco``, commit 19a9a20), with lock, design and bench, coverage and mutants as separate runs:
 
@@ -238,7 +246,7 @@ Each new check was seen to fail. On the release 1.1 RTL every run fails on the I
 Not covered, or covered only in part:
 
 - The bench cannot see the queue entries. The sequence in ``small`` reaches every entry because of the release 1.1 queue's rule (a push to an empty queue loads the output register, every other push goes to the store), which the ECO keeps. Sign-off's netlist simulation repeats ``small`` on the ECO netlist, which is the gate-level check of DR-E1, together with equivalence. That run needs the ECO layout and has not yet been made with this bench.
-- The rule of the fourth ``clk`` edge is applied to a ring reset too, from its assertion. The interface note leaves the outcome free only "around an enable set", so a design that held the synchronized bit longer after a ring reset would fail here, not in the specification.
+- The rule of the fourth ``clk`` edge is applied to a ring reset too, from the second ``ring_clk`` edge after its fall. The interface note leaves the outcome free only "around an enable set", so a design that held the synchronized bit longer after a ring reset would fail here, not in the specification.
 - The ring resets around the enable set fall at one random phase within each ``clk`` cycle. The synchronizer itself is the crossing check's.
 - The time from the marker's push to ``idle`` is checked only through the start of the next level.
 

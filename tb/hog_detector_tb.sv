@@ -13,6 +13,7 @@ module hog_detector_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_NS = 320.0;                       // the specification's minimum reset length
   localparam int RING_SETTLE = 6;                         // ring cycles from a ring reset to the next frame
+  localparam int FIRST_TAKEN_EDGE = 3;                    // ring edge after the release that takes the first byte
   localparam int PACE_MARGIN = 9;                         // paced source: cycles a block row lags the scorer
   localparam int FINAL_UPDATE_LEAD = 5;                   // core reset this many cycles before a strip's records
   localparam int MAX_SENDS = 40;                          // levels in one expected stretch of the stream
@@ -115,6 +116,7 @@ module hog_detector_tb;
   int   ring_monitor_errors;
   int   ring_frames_passed;
   int   ring_bytes_dropped;
+  int   ring_falls_checked;
 
   hog_ring_monitor downstream (
     .ring_clk       (ring_clk),
@@ -126,7 +128,8 @@ module hog_detector_tb;
     .ring_out_data  (ring_out_data),
     .errors         (ring_monitor_errors),
     .frames_passed  (ring_frames_passed),
-    .bytes_dropped  (ring_bytes_dropped)
+    .bytes_dropped  (ring_bytes_dropped),
+    .falls_checked  (ring_falls_checked)
   );
 
   // RUN STATE
@@ -193,8 +196,8 @@ module hog_detector_tb;
   int          either_without_marker = 0;
 
   // LEVEL_MARKER AS THE HOST WROTE IT
-  // Every change is kept with the time of the ring edge that takes it (or of a ring reset), so the rule of a level
-  // follows from the time its first sample is taken.
+  // Every change is kept with the time of the ring edge that takes it, or of the second ring edge after a ring reset
+  // falls, where the reset takes effect. The rule of a level follows from the time its first sample is taken.
   bit          marker_wanted = 1'b0;     // the host's setting, written with every CONTROL byte
   bit          marker_register = 1'b0;
   realtime     marker_change_time [$];
@@ -212,6 +215,9 @@ module hog_detector_tb;
   bit         frame_start_now = 1'b0;
   int         frame_edge [$];
   realtime    ring_edge_time [64];
+  logic       ring_out_valid_at [64];
+  logic [7:0] ring_out_data_at [64];
+  int         release_cycle = 0;
   int         snap_taken [64];
   int         snap_low [64];
 
@@ -477,10 +483,17 @@ module hog_detector_tb;
   endfunction
 
   // LEVEL_MARKER CHANGES
-  function automatic void note_marker_change(input realtime when, input bit value);
-    marker_change_time.push_back(when);
-    marker_change_value.push_back(value);
-    marker_register = value;
+  // A ring reset that takes effect at the edge of a CONTROL byte clears the bit after that byte.
+  function automatic void note_marker_change(input realtime when, input bit value, input bit at_reset);
+    int position;
+    position = marker_change_time.size();
+    while (position > 0 && (marker_change_time[position - 1] > when ||
+                            (!at_reset && marker_change_time[position - 1] == when))) begin
+      position--;
+    end
+    marker_change_time.insert(position, when);
+    marker_change_value.insert(position, value);
+    marker_register = marker_change_value[marker_change_value.size() - 1];
   endfunction
 
   // A level uses the new value when its first sample is taken at the fourth clk edge after the change or later,
@@ -519,6 +532,8 @@ module hog_detector_tb;
     snap_taken[ring_cycle % 64] = records_taken;
     snap_low[ring_cycle % 64] = valid_low_cycles;
     ring_edge_time[ring_cycle % 64] = $realtime;
+    ring_out_valid_at[ring_cycle % 64] = ring_out_valid;
+    ring_out_data_at[ring_cycle % 64] = ring_out_data;
   end
 
   // ===========================================================================================================
@@ -537,7 +552,7 @@ module hog_detector_tb;
     if ((kind & RESET_RING) != 0) begin
       ring_rst_n = 1'b0;
       ring_resets++;
-      note_marker_change($realtime, 1'b0);
+      note_marker_change(next_ring_edge() + RING_PERIOD_NS * 1ns, 1'b0, 1'b1);
       words_since_ring_reset = 0;
       if (frame_active) begin
         frame_cut = 1'b1;
@@ -581,13 +596,34 @@ module hog_detector_tb;
     end
   endtask
 
+  // A ring reset whose fall, and so its rise, lies well between two ring_clk edges. Edge n after the rise is ring
+  // cycle release_cycle + n.
+  task automatic ring_reset_mid_cycle();
+    @(posedge ring_clk);
+    #(rand_real(8.0, 32.0) * 1ns);
+    apply_reset(RESET_RING, RESET_NS);
+    release_cycle = ring_cycle;
+  endtask
+
+  // Called at the rise of ring_rst_n. The next ring access drives its first byte so that edge n after the rise takes
+  // it.
+  task automatic start_at_release_edge(input int edge_number);
+    if (edge_number > 1) begin
+      repeat (edge_number - 1) begin
+        @(posedge ring_clk);
+      end
+      @(negedge ring_clk);
+    end
+    frame_start_now = 1'b1;
+  endtask
+
   // ===========================================================================================================
   // RING HOST
   // ===========================================================================================================
 
   // Every ring access runs in this one process, so its code exists once. Byte k of a frame is driven at a falling
   // edge of ring_clk, captured at the next rising edge and read back from ring_out at the falling edge after that.
-  // With frame_start_now the first byte is driven at once, for an access in the first cycle after a reset.
+  // With frame_start_now the first byte is driven at once, for an access at a chosen edge after a reset.
   localparam int OP_FRAME = 0;            // op_frame as it is, bytes back in op_returned
   localparam int OP_WRITE = 1;            // op_count bytes of op_value at op_address
   localparam int OP_READ = 2;             // op_count bytes at op_address into op_result and op_returned
@@ -627,7 +663,6 @@ module hog_detector_tb;
 
   task automatic drive_frame(input logic [7:0] frame [$], output logic [7:0] returned [$]);
     int count;
-    bit started_now;
     int samples_before;
     int resets_before;
     bit reset_before;
@@ -635,7 +670,6 @@ module hog_detector_tb;
     resets_before = core_resets + ring_resets;
     reset_before = rst_n !== 1'b1 || ring_rst_n !== 1'b1;
     count = frame.size();
-    started_now = 1'b0;
     frame_active = 1'b1;
     frame_cut = 1'b0;
     returned = {};
@@ -643,7 +677,6 @@ module hog_detector_tb;
     for (int k = 0; k <= count; k++) begin
       if (k == 0 && frame_start_now) begin
         frame_start_now = 1'b0;
-        started_now = 1'b1;
       end else begin
         @(negedge ring_clk);
         if (k == 1 && ring_cycle < frame_edge[0]) begin
@@ -669,11 +702,6 @@ module hog_detector_tb;
         hook_armed = 1'b0;
         hook_request = 1'b1;
       end
-    end
-
-    // A frame that starts while the stop may still be leaving its reset can be ignored as a whole.
-    if (started_now && returned.size() == 0) begin
-      frame_cut = 1'b1;
     end
     frame_active = 1'b0;
     track_enable_and_idle(frame, returned, samples_before == samples_sent && !reset_before
@@ -705,7 +733,7 @@ module hog_detector_tb;
       address = (address == REG_TABLE_DATA + 16'd7) ? REG_TABLE_DATA : address + 16'd1;
     end
     if (address == REG_CONTROL) begin
-      note_marker_change(next_ring_edge(), frame[k][CONTROL_MARKER]);
+      note_marker_change(next_ring_edge(), frame[k][CONTROL_MARKER], 1'b0);
     end
   endfunction
 
@@ -2330,10 +2358,9 @@ module hog_detector_tb;
     expect_refused("configuration writes while enabled and busy");
     expect_busy("configuration writes while enabled and busy");
 
-    // Ring reset in mid-level, then the host programs again at once.
-    #(rand_real(0.0, 40.0) * 1ns);
-    apply_reset(RESET_RING, RESET_NS);
-    frame_start_now = 1'b1;
+    // Ring reset in mid-level, then the host programs again from the first edge that takes a byte.
+    ring_reset_mid_cycle();
+    start_at_release_edge(FIRST_TAKEN_EDGE);
     write_threshold(host_threshold ^ 20'h00FFF);
     write_value(REG_GEOMETRY + 16'(4 * level_index[0]), 4, {6'd0, 10'(level_height[0] + 8), 5'd0,
                                                             11'(level_width[0] + 8)});
@@ -2630,37 +2657,110 @@ module hog_detector_tb;
     end
   endtask
 
-  // RING RESET
-  task automatic first_cycle_access(input string what);
+  // RING RESET RELEASE
+  // After a ring reset with the input idle throughout, a frame whose first byte is taken at edge 3 after the rise is
+  // answered and passed on like any other, and a frame that is still valid at edge 2 is cut whole.
+  task automatic frame_after_release(input int edge_number, input logic [7:0] frame [$],
+                                     output logic [7:0] returned [$], input string what);
+    ring_reset_mid_cycle();
+    start_at_release_edge(edge_number);
+    ring_frame(frame, returned);
+    if (frame_edge.size() == 0 || frame_edge[0] != release_cycle + edge_number) begin
+      fail($sformatf("%s: the bench drove the first byte for edge %0d after the rise, not edge %0d", what,
+                     frame_edge.size() == 0 ? 0 : frame_edge[0] - release_cycle, edge_number));
+    end
+    ring_cycles(3);
+  endtask
+
+  task automatic first_edge_read(input string what);
     logic [7:0] frame [$];
     logic [7:0] returned [$];
-    int address_before;
-    int address_after;
-    read_table_address(address_before);
-    #(rand_real(0.0, 40.0) * 1ns);
-    apply_reset(RESET_RING, RESET_NS);
-    frame_start_now = 1'b1;
-    frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_TABLE_ADDRESS);
-    frame.push_back(8'(address_before ^ 32'h0155));
-    frame.push_back(8'((address_before ^ 32'h0155) >> 8));
-    ring_frame(frame, returned);
-    ring_cycles(2);
-    read_table_address(address_after);
-    if (returned.size() == 0) begin
-      if (address_after != address_before) begin
-        fail($sformatf("%s: the first-cycle frame after the ring reset was not passed on, yet TABLE_ADDRESS moved from %0d to %0d",
-                       what, address_before, address_after));
-      end
-    end else if (returned.size() == frame.size()) begin
-      if (address_after != ((address_before ^ 32'h0155) & 32'h07FF)) begin
-        fail($sformatf("%s: the first-cycle frame after the ring reset was passed on whole, yet TABLE_ADDRESS reads %0d",
-                       what, address_after));
-      end
-    end else begin
-      fail($sformatf("%s: %0d of the %0d bytes of the frame in the first cycle after the ring reset were passed on",
-                     what, returned.size(), frame.size()));
+    logic [7:0] expected;
+    logic       valid;
+    logic [7:0] data;
+    int position;
+    frame_header(frame, RING_STOP_ADDRESS, COMMAND_READ, REG_ID);
+    repeat (4) begin
+      frame.push_back(8'(prng()));
     end
-    note($sformatf("%s: the first-cycle frame was %s", what, returned.size() == 0 ? "ignored" : "taken"));
+    frame_after_release(FIRST_TAKEN_EDGE, frame, returned, what);
+    for (int edge_number = 1; edge_number <= FIRST_TAKEN_EDGE + 9; edge_number++) begin
+      position = edge_number - FIRST_TAKEN_EDGE - 1;
+      valid = ring_out_valid_at[(release_cycle + edge_number) % 64];
+      data = ring_out_data_at[(release_cycle + edge_number) % 64];
+      if (position >= 0 && position < 8) begin
+        expected = (position < 4) ? frame[position] : EXPECTED_ID[8 * (position - 4) +: 8];
+        if (valid !== 1'b1 || data !== expected) begin
+          fail($sformatf("%s: ID read taken from edge %0d after the ring reset: ring_out_valid/data %b/%02h %s %0d, %s",
+                         what, FIRST_TAKEN_EDGE, valid, data, "at edge", edge_number,
+                         $sformatf("expected 1/%02h", expected)));
+        end
+      end else if (valid !== 1'b0) begin
+        fail($sformatf("%s: ID read taken from edge %0d after the ring reset: ring_out_valid high at edge %0d", what,
+                       FIRST_TAKEN_EDGE, edge_number));
+      end
+    end
+  endtask
+
+  task automatic first_cycle_access(input string what, input bit configurable);
+    logic [7:0] frame [$];
+    logic [7:0] returned [$];
+    logic [19:0] threshold;
+    int address_before;
+    int address_moved;
+    int address_after;
+
+    // READ AT THE FIRST EDGE
+    first_edge_read(what);
+
+    // WRITES AT THE FIRST EDGE
+    read_table_address(address_before);
+    address_moved = (address_before ^ 32'h0155) & 32'h07FF;
+    frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_TABLE_ADDRESS);
+    frame.push_back(8'(address_moved));
+    frame.push_back(8'(address_moved >> 8));
+    frame_after_release(FIRST_TAKEN_EDGE, frame, returned, what);
+    if (returned.size() != frame.size()) begin
+      fail($sformatf("%s: %0d of the %0d bytes of a TABLE_ADDRESS write taken from edge %0d after the ring reset %s",
+                     what, returned.size(), frame.size(), FIRST_TAKEN_EDGE, "were passed on"));
+    end
+    read_table_address(address_after);
+    if (address_after != address_moved) begin
+      fail($sformatf("%s: TABLE_ADDRESS reads %0d after a write of %0d taken from edge %0d after the ring reset", what,
+                     address_after, address_moved, FIRST_TAKEN_EDGE));
+    end
+    if (configurable) begin
+      threshold = host_threshold ^ 20'h5A5A5;
+      frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_THRESHOLD);
+      for (int i = 0; i < 3; i++) begin
+        frame.push_back(8'(24'(threshold) >> (8 * i)));
+      end
+      frame_after_release(FIRST_TAKEN_EDGE, frame, returned, what);
+      if (returned.size() != frame.size()) begin
+        fail($sformatf("%s: %0d of the %0d bytes of a THRESHOLD write taken from edge %0d after the ring reset %s",
+                       what, returned.size(), frame.size(), FIRST_TAKEN_EDGE, "were passed on"));
+      end
+      expect_value(REG_THRESHOLD, 3, 32'(threshold), {what, ": THRESHOLD written from the first edge"});
+      wait_status(8'h1 << WRITE_REFUSED, 8'h00, 1, {what, ": write_refused after a THRESHOLD write at the first edge"});
+      write_threshold(host_threshold);
+    end
+
+    // FRAMES STILL VALID AT EDGE 2
+    for (int edge_number = 1; edge_number < FIRST_TAKEN_EDGE; edge_number++) begin
+      frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_TABLE_ADDRESS);
+      frame.push_back(8'(address_before));
+      frame.push_back(8'(address_before >> 8));
+      frame_after_release(edge_number, frame, returned, what);
+      if (returned.size() != 0) begin
+        fail($sformatf("%s: %0d bytes of a frame taken from edge %0d after the ring reset were passed on", what,
+                       returned.size(), edge_number));
+      end
+      read_table_address(address_after);
+      if (address_after != address_moved) begin
+        fail($sformatf("%s: TABLE_ADDRESS moved from %0d to %0d on a frame taken from edge %0d after the ring reset",
+                       what, address_moved, address_after, edge_number));
+      end
+    end
     set_table_address(address_before);
   endtask
 
@@ -2673,11 +2773,12 @@ module hog_detector_tb;
       frame.push_back(8'(prng()));
     end
     cut_byte = rand_range(5, 30);
-    arm_hook(cut_byte, RESET_RING, rand_real(0.0, 39.0), RESET_NS);
+    arm_hook(cut_byte, RESET_RING, rand_real(8.0, 32.0), RESET_NS);
     ring_frame(frame, returned);
     wait_hook();
-    if (returned.size() > cut_byte + 2) begin
-      fail($sformatf("%s: %0d bytes of the frame cut at byte %0d were passed on", what, returned.size(), cut_byte));
+    if (returned.size() != cut_byte + 2) begin
+      fail($sformatf("%s: %0d bytes of the frame were passed on, expected %0d, up to the byte taken at the first %s",
+                     what, returned.size(), cut_byte + 2, "edge after the fall"));
     end
     ring_cycles(3);
   endtask
@@ -2733,7 +2834,12 @@ module hog_detector_tb;
     note_table_loaded();
   endtask
 
-  // Ring resets at every clk cycle offset from the capture of the enable set, across the configuration copy.
+  // Ring resets at every clk cycle offset from two ring cycles before the edge that takes the enable set, so that the
+  // reset takes effect at that edge or in each ring cycle of the configuration copy after it.
+  function automatic int enable_lead_cycles();
+    return int'(2.0 * RING_PERIOD_NS / clk_period_ns);
+  endfunction
+
   task automatic enable_with_ring_resets();
     logic [7:0] frame [$];
     logic [7:0] returned [$];
@@ -2741,18 +2847,227 @@ module hog_detector_tb;
     for (int offset = 0; offset < 24; offset++) begin
       frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_CONTROL);
       frame.push_back({6'd0, marker_wanted, 1'b1});
-      arm_hook(4, RESET_RING, (real'(offset) + rand_real(0.0, 1.0)) * clk_period_ns, RESET_NS);
+      arm_hook(2, RESET_RING, (real'(offset) + rand_real(0.0, 1.0)) * clk_period_ns, RESET_NS);
       ring_frame(frame, returned);
       wait_hook();
       ring_cycles(3);
       read_status(status);
       if (status[WRITE_REFUSED] || !status[IDLE]) begin
-        fail($sformatf("STATUS %02h after a ring reset %0d cycles into the configuration copy", status, offset));
+        fail($sformatf("STATUS %02h after a ring reset falling %0d cycles from the enable set", status,
+                       offset - enable_lead_cycles()));
       end
       expect_value(REG_CONTROL, 1, 32'h00, "enable after a ring reset in the configuration copy");
       clk_cycles(rand_range(0, 20));
     end
     check_configuration("after ring resets in the configuration copy");
+  endtask
+
+  // RING RESET ASSERTION IN A WRITE FRAME
+  // The fall lands well between the edges that take frame bytes K - 1 and K. The stop writes bytes K and K + 1 as
+  // usual and passes on byte K alone. It takes nothing more of the frame, whose tail runs on past the release.
+  localparam int REGISTER_FIRST = 16'h0008;              // THRESHOLD to TABLE_ADDRESS in one frame
+  localparam int REGISTER_BYTES = 16'h0052 - REGISTER_FIRST;
+  localparam int FALL_WORDS = 5;
+  localparam int FALL_SLOT_WORDS = 240;                  // each case has words of its own, so none mends another
+
+  task automatic frame_with_fall(input logic [7:0] frame [$], input int fall_byte, input string what);
+    logic [7:0] returned [$];
+    arm_hook(fall_byte - 1, RESET_RING, rand_real(8.0, 32.0), RESET_NS);
+    ring_frame(frame, returned);
+    wait_hook();
+    if (returned.size() != fall_byte + 1) begin
+      fail($sformatf("%s: %0d bytes of the frame were passed on, expected %0d, up to the byte taken at the first %s",
+                     what, returned.size(), fall_byte + 1, "edge after the fall"));
+    end
+    expect_value(REG_CONTROL, 1, 32'h00, {what, ": CONTROL"});
+    wait_status(8'h1 << WRITE_REFUSED, 8'h00, 1, {what, ": write_refused"});
+  endtask
+
+  function automatic logic [7:0] register_mask(input int address);
+    if (address == REG_THRESHOLD + 2) begin
+      return 8'h0F;
+    end
+    if (address == REG_TABLE_ADDRESS + 1) begin
+      return 8'h07;
+    end
+    if (address >= REG_GEOMETRY && address < REG_GEOMETRY + 64) begin
+      case (address % 4)
+        1: return 8'h07;
+        3: return 8'h03;
+        default: return 8'hFF;
+      endcase
+    end
+    if ((address >= REG_THRESHOLD && address < REG_THRESHOLD + 2) || address == REG_TABLE_ADDRESS) begin
+      return 8'hFF;
+    end
+    return 8'h00;
+  endfunction
+
+  // Register bytes: a frame of random values from THRESHOLD through GEOMETRY to TABLE_ADDRESS, with the enable clear.
+  task automatic register_frame_with_fall(input int fall_address);
+    logic [7:0] frame [$];
+    logic [7:0] values_before [$];
+    logic [7:0] values_after [$];
+    logic [7:0] expected;
+    int fall_byte;
+    string what;
+    what = $sformatf("ring reset falling before the edge that takes register %04h", fall_address);
+
+    // CONTROL and write_refused set, so that their clearing shows
+    write_value(REG_CONTROL, 1, 32'h01);
+    write_value(REG_THRESHOLD, 1, 32'(prng()));
+    write_value(REG_CONTROL, 1, 32'h02);
+    expect_value(REG_CONTROL, 1, 32'h02, {what, ": CONTROL before the frame"});
+    wait_status(8'h1 << WRITE_REFUSED, 8'h1 << WRITE_REFUSED, 1, {what, ": write_refused before the frame"});
+
+    ring_read(16'(REGISTER_FIRST), REGISTER_BYTES, values_before);
+    frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, 16'(REGISTER_FIRST));
+    for (int i = 0; i < REGISTER_BYTES; i++) begin
+      frame.push_back(8'(prng()));
+    end
+    fall_byte = 4 + fall_address - REGISTER_FIRST;
+    frame_with_fall(frame, fall_byte, what);
+    ring_read(16'(REGISTER_FIRST), REGISTER_BYTES, values_after);
+    if (values_before.size() != REGISTER_BYTES || values_after.size() != REGISTER_BYTES) begin
+      fail($sformatf("%s: register reads came back short", what));
+      return;
+    end
+    for (int i = 0; i < REGISTER_BYTES; i++) begin
+      expected = (4 + i <= fall_byte + 1) ? frame[4 + i] & register_mask(REGISTER_FIRST + i) : values_before[i];
+      if (values_after[i] !== expected) begin
+        fail($sformatf("%s: register %04h reads %02h, expected %02h (%s)", what, REGISTER_FIRST + i, values_after[i],
+                       expected, (4 + i <= fall_byte + 1) ? "taken at or before the second edge" : "not taken"));
+      end
+    end
+  endtask
+
+  // Table words: the fall lands at a set edge from the commit (byte 7) of one word of a frame that rewrites words
+  // holding their inverse. TABLE_ADDRESS and TABLE_DATA must show exactly the bytes taken. A word committed at the
+  // first or second edge after the fall must reach the table, so the host reloads from the address read back, and a
+  // word committed just before the fall is written again, as its acknowledge may be lost. The level after these
+  // frames shows whether every word arrived whole, since each inverted word moves every window's score.
+  task automatic table_frame_with_fall(input int commit_edge, input int parity, input int slot);
+    logic [7:0] data [$];
+    logic [7:0] frame [$];
+    logic [7:0] expected;
+    int base;
+    int target;
+    int extra;
+    int fall_byte;
+    int last_taken;
+    int commits;
+    int resume;
+    int address;
+    string what;
+    base = (slot % 2) * TB1_BASE + (slot / 2) * FALL_SLOT_WORDS + rand_range(1, FALL_SLOT_WORDS - FALL_WORDS);
+    target = rand_range(1, 2);
+    extra = ((words_since_ring_reset + FALL_WORDS + target + 1) % 2 != parity) ? 1 : 0;
+    what = $sformatf("ring reset with a commit at edge %0d after the fall, request %0d, word %0d", commit_edge,
+                     parity, base + target);
+
+    // INVERTED WORDS
+    set_table_address(base - extra);
+    data = {};
+    if (extra == 1) begin
+      for (int b = 0; b < 8; b++) begin
+        data.push_back(case_table[base - 1][8 * b +: 8]);
+      end
+    end
+    for (int w = 0; w < FALL_WORDS; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        data.push_back(~case_table[base + w][8 * b +: 8]);
+      end
+      host_table[base + w] = ~case_table[base + w];
+    end
+    ring_write(REG_TABLE_DATA, data);
+    words_since_ring_reset += extra + FALL_WORDS;
+    read_table_address(address);
+    if (address != base + FALL_WORDS) begin
+      fail($sformatf("%s: TABLE_ADDRESS reads %0d after the inverted words, expected %0d", what, address,
+                     base + FALL_WORDS));
+    end
+
+    // WORDS WITH THE FALL
+    set_table_address(base);
+    frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_TABLE_DATA);
+    for (int w = 0; w < FALL_WORDS; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        frame.push_back(case_table[base + w][8 * b +: 8]);
+      end
+    end
+    fall_byte = 4 + 8 * target + 7 - commit_edge + 1;
+    last_taken = fall_byte + 1;
+    commits = 0;
+    for (int w = 0; w < FALL_WORDS; w++) begin
+      if (4 + 8 * w + 7 <= last_taken) begin
+        commits++;
+      end
+    end
+    frame_with_fall(frame, fall_byte, what);
+    read_table_address(address);
+    if (address != base + commits) begin
+      fail($sformatf("%s: TABLE_ADDRESS reads %0d, expected %0d after %0d commits", what, address, base + commits,
+                     commits));
+    end
+    ring_read(REG_TABLE_DATA, 8, data);
+    for (int b = 0; b < 8 && data.size() == 8; b++) begin
+      expected = ~case_table[base + FALL_WORDS - 1][8 * b +: 8];
+      for (int i = 4 + b; i <= last_taken && i < frame.size(); i += 8) begin
+        expected = frame[i];
+      end
+      if (data[b] !== expected) begin
+        fail($sformatf("%s: TABLE_DATA byte %0d reads %02h, expected %02h", what, b, data[b], expected));
+      end
+    end
+
+    // RELOAD
+    resume = base + commits - ((commit_edge == 0) ? 1 : 0);
+    for (int w = 0; w < commits; w++) begin
+      host_table[base + w] = case_table[base + w];
+    end
+    set_table_address(resume);
+    table_frame(resume, base + FALL_WORDS - resume, -1, 0, 0.0, 0.0);
+    words_since_ring_reset += base + FALL_WORDS - resume;
+    read_table_address(address);
+    if (address != base + FALL_WORDS) begin
+      fail($sformatf("%s: TABLE_ADDRESS reads %0d after the reload, expected %0d", what, address, base + FALL_WORDS));
+    end
+    for (int w = 0; w < FALL_WORDS; w++) begin
+      host_table[base + w] = case_table[base + w];
+    end
+  endtask
+
+  task automatic write_frames_with_falls();
+    int falls_before;
+    int fall_cases;
+    falls_before = ring_falls_checked;
+    fall_cases = 0;
+
+    // REGISTER BYTES
+    register_frame_with_fall(REG_THRESHOLD + 1);
+    register_frame_with_fall(rand_range(REG_GEOMETRY + 1, REG_GEOMETRY + 61));
+    register_frame_with_fall(REG_GEOMETRY + 62);
+    register_frame_with_fall(REG_GEOMETRY + 63);
+    register_frame_with_fall(REG_TABLE_ADDRESS + 1);
+    fall_cases += 5;
+    write_threshold(host_threshold);
+    write_geometry_all();
+    check_configuration("after ring resets in register bytes");
+
+    // TABLE WORDS
+    for (int commit_edge = 0; commit_edge <= 3; commit_edge++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        table_frame_with_fall(commit_edge, parity, 2 * commit_edge + parity);
+        fall_cases++;
+      end
+    end
+    if (!table_matches_case()) begin
+      fail("the host's table differs from the case after the reloads");
+    end
+    if (ring_falls_checked - falls_before != fall_cases) begin
+      fail($sformatf("the fall of ring_rst_n met a byte on ring_out in %0d of %0d write frames",
+                     ring_falls_checked - falls_before, fall_cases));
+    end
   endtask
 
   task automatic run_ring_reset();
@@ -2766,7 +3081,7 @@ module hog_detector_tb;
 
     // FIRST CYCLE AFTER A RING RESET
     set_table_address(32'h0123);
-    first_cycle_access("after bring-up");
+    first_cycle_access("after bring-up", 1'b1);
 
     // A clean load of 1,981 words leaves an odd word count behind the ring reset that follows while scoring.
     apply_reset(RESET_RING, RESET_NS);
@@ -2783,7 +3098,7 @@ module hog_detector_tb;
     clk_cycles(rand_range(CYCLES_PER_STRIP * 2, CYCLES_PER_STRIP * 4));
     cut_downstream_frame("ring reset while scoring, in a downstream frame");
     clk_cycles(rand_range(100, CYCLES_PER_STRIP));
-    first_cycle_access("ring reset while scoring");
+    first_cycle_access("ring reset while scoring", 1'b0);
     expect_busy("ring resets while scoring");
     wait_pixels(budget, "level across ring resets");
     wait_records(budget, "level across ring resets");
@@ -2793,14 +3108,16 @@ module hog_detector_tb;
     // TABLE WORDS AND CONFIGURATION COPY
     load_table_ring_resets();
     enable_with_ring_resets();
+    write_frames_with_falls();
     enable_detector("after ring resets in table and copy");
-    run_levels(level, level, "level after ring resets in table words and configuration copy");
+    run_levels(level, level, "level after ring resets in table words, configuration copy and write frames");
     marker_enable_window();
   endtask
 
   // RING RESET AROUND AN ENABLE SET WITH LEVEL_MARKER
   // A start of level waits while the enable is clear. One CONTROL byte sets enable and level_marker, and a ring
-  // reset follows it after 0 to 11 clk cycles. If the core saw the short enable the level may be taken, with or
+  // reset falls from two ring cycles before the edge that takes it to one after, a clk cycle apart, so it takes effect
+  // at that edge or one or two ring cycles later. If the core saw the short enable the level may be taken, with or
   // without a marker as the rule of its start allows, and the next level must then end in exactly one marker.
   localparam int WINDOW_OFFSETS = 12;
 
@@ -2827,15 +3144,17 @@ module hog_detector_tb;
       clk_cycles(rand_range(10, 40));
       frame_header(frame, RING_STOP_ADDRESS, COMMAND_WRITE, REG_CONTROL);
       frame.push_back(8'h03);
-      arm_hook(4, RESET_RING, (real'(offset) + rand_real(0.0, 1.0)) * clk_period_ns, RESET_NS);
+      arm_hook(2, RESET_RING, (real'(offset) + rand_real(0.0, 1.0)) * clk_period_ns, RESET_NS);
       ring_frame(frame, returned);
       wait_hook();
       read_status(status);
       if (status[WRITE_REFUSED]) begin
-        fail($sformatf("STATUS %02h after a ring reset %0d cycles after an enable set", status, offset));
+        fail($sformatf("STATUS %02h after a ring reset falling %0d cycles from an enable set", status,
+                       offset - enable_lead_cycles()));
       end
       expect_value(REG_CONTROL, 1, 32'h00, "CONTROL after a ring reset around an enable set with level_marker");
-      note($sformatf("ring reset %0d cycles after an enable set: the waiting level was %s", offset,
+      note($sformatf("ring reset falling %0d cycles from an enable set: the waiting level was %s",
+                     offset - enable_lead_cycles(),
                      (samples_sent != sent_before) ? $sformatf("taken, %s", rule_name(send_rule[0])) : "not taken"));
       if (samples_sent != sent_before) begin
         caught++;
