@@ -6,6 +6,7 @@ module reset_x_tb;
   localparam real RING_PHASE_NS = 7.0;      // keeps ring edges off the core edges
   localparam real RESET_NS = 320.0;         // minimum reset length, 8 ring_clk cycles
   localparam int  ACT_CLK_EDGES = 3;        // the core reset has reached the port logic by the third clk edge
+  localparam int  ACT_RING_EDGES = 2;       // the ring reset reaches the ring stop at the second ring_clk edge
   localparam int  WATCH_CYCLES = 400;       // core cycles watched after the release
   localparam int  READ_AT_RING_CYCLE = 20;  // status read, counted in ring_clk cycles after the release
   localparam int  READ_BYTES = 8;           // ID, CONTROL, STATUS and QUEUE
@@ -83,9 +84,10 @@ module reset_x_tb;
     released = 1'b1;
   end
 
-  // The ring stop resets asynchronously, the core at its synchronizer's clk edges.
+  // Each domain is watched once its synchronizer has passed the reset on.
   initial begin
-    wait (rst_n === 1'b0);
+    wait (ring_rst_n === 1'b0);
+    repeat (ACT_RING_EDGES) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_watching = 1'b1;
   end

@@ -383,10 +383,10 @@ Resets
      - through two flops on ``clk``
    * - ``ring_rst_n``
      - 320 ns
-     - asynchronous
-     - through two flops on ``ring_clk``
+     - synchronized to ``ring_clk``, reaches the stop at the second ``ring_clk`` edge
+     - through two flops on ``ring_clk``, bytes taken again from the third edge
 
-Both clocks must run during either reset. ``clk`` matters most: the assertion of ``rst_n`` is itself synchronized, so that no SRAM pin moves between clock edges, and without ``clk`` the core is not reset. At power-up both resets are asserted together. Afterwards either can be applied alone, in any order, and the interface note gives what each one clears. After ``rst_n`` the core rewrites the held table word if it is valid and raises ``core_ready`` four ``clk`` cycles after its reset ends, and then copies the configuration if ``enable`` is 1.
+Both clocks must run during either reset. The assertion of each reset is synchronized like its release, so that no SRAM pin or ring output moves between clock edges, and a domain whose clock stops is not reset. At power-up both resets are asserted together. Afterwards either can be applied alone, in any order, and the interface note gives what each one clears. After ``rst_n`` the core rewrites the held table word if it is valid and raises ``core_ready`` four ``clk`` cycles after its reset ends, and then copies the configuration if ``enable`` is 1.
 
 Scan
 ----
@@ -500,7 +500,7 @@ Seven single-port SRAMs of the kit are placed along the core edges: CH0, CH1, LB
 Throughput
 ----------
 
-At LANES = 6 the core scores a 1280 x 720 level in 2,403 strips of 990 ``clk`` cycles (23.8 ms at 100 MHz). A four-levels-per-octave 720p pyramid is about 3.4 times the base level, so the block scores about 12.4 such frames a second at full load, against 15 at the planned eight lanes (run 01).
+At LANES = 6 the core scores a 1280 x 720 level in 2,403 strips of 990 ``clk`` cycles (23.8 ms), and the whole level takes 24.0 ms at one sample a cycle. A four-levels-per-octave 720p pyramid is about 3.4 times the base level, so the block scores about 12.4 such frames a second at full load, against 15 at the planned eight lanes (run 01).
 
 Table load and configuration
 ----------------------------

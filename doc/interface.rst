@@ -143,7 +143,7 @@ The detector counts samples by the programmed geometry, never by ``pix_tlast``. 
      - the sample is accepted and dropped
    * - a start of level whose geometry entry is outside 48 to 1,280 wide or 96 to 720 tall
      - ``geometry_error``
-     - the level's ``width`` x ``height`` samples are accepted and dropped, and the level gives no records
+     - the level's ``width`` x ``height`` samples are accepted and dropped, and the level gives no records. An entry with zero width or height counts as one sample
 
 ``pix_tready`` is low while the core is in reset, while no level is in progress (except in the cycle that takes an offered sample, below), and from the last sample of a level until that level is idle (its last records, and its marker when one is due, are in the queue). Inside a level it falls whenever the front end must wait for the scorer. A start of level is accepted only when the core is idle and enabled.
 
@@ -167,6 +167,7 @@ While no level is in progress the core reads ``pix_tuser`` of the offered sample
 - The wait is the same for every level index and geometry entry (one outside the limits included), after any previous level, and after either reset.
 - A sample offered before the core is idle and enabled waits with ``pix_tready`` low until it is, and then the same three cycles. This is the case for a level sent back to back with the one before, and for a level offered while ``enable`` is clear. A sample is therefore never taken before it has been offered at three edges with ``pix_tready`` low.
 - A sample without ``pix_tuser[0]`` offered while no level is in progress waits in the same way, and is then dropped (``orphan_error``).
+- From E on, STATUS ``idle`` can read 0, also for a sample that is then dropped as an orphan.
 - The core acts on an accepted enable set, and copies the configuration, within two ``ring_clk`` cycles of the ``ring_clk`` edge at which the stop takes the CONTROL byte. A start of level that is already waiting is then taken within those two ``ring_clk`` cycles and four ``clk`` cycles.
 - After an accepted enable set, the host knows the core is idle and enabled once STATUS reads ``idle`` and ``core_ready`` at least two ``ring_clk`` cycles after the set. It stays so until a sample is taken, a reset is applied or ``enable`` is cleared.
 
@@ -325,7 +326,7 @@ STATUS:
      - ``geometry_error``
      - sticky: a level's geometry entry was outside the limits
 
-The sticky bits are cleared when an enable set is accepted. Bits 3 to 6 are also cleared by a core reset, and bit 2 by a ring reset.
+A read returns each bit as the core held it within the last three ``ring_clk`` cycles. The sticky bits are cleared when an enable set is accepted. Bits 3 to 6 are also cleared by a core reset, and bit 2 by a ring reset.
 
 QUEUE:
 
@@ -352,12 +353,12 @@ Table port
 
 The tables have 2,048 word addresses. Address ``a`` with bit 10 clear is word ``a[9:0]`` of TB0, and with bit 10 set word ``a[9:0]`` of TB1. Words 990 to 1023 of each bank are unused.
 
-A table word is written as TABLE_DATA bytes 0 to 7. Byte 7 (address 0x005F) commits the word at TABLE_ADDRESS. After it the frame's register address wraps back to 0x0058, so one frame can carry any number of words, 8 data bytes each. On an accepted commit TABLE_ADDRESS increments by one (wrapping from 2047 to 0). On a refused commit the word is discarded, TABLE_ADDRESS keeps its value and ``write_refused`` is set, so the host reads TABLE_ADDRESS back and reloads from there. TABLE_DATA reads return the bytes as last written.
+A table word is written as TABLE_DATA bytes 0 to 7. Byte 7 (address 0x005F) commits the word at TABLE_ADDRESS. After address 0x005F the register address of every frame, read or write, wraps back to 0x0058, so one frame can carry any number of words, 8 data bytes each. On an accepted commit TABLE_ADDRESS increments by one (wrapping from 2047 to 0). On a refused commit the word is discarded, TABLE_ADDRESS keeps its value and ``write_refused`` is set, so the host reads TABLE_ADDRESS back and reloads from there. A refused commit still stores byte 7 in TABLE_DATA. TABLE_DATA reads return the bytes as last written.
 
 Write rules
 -----------
 
-The stop refuses a write, sets ``write_refused`` and leaves the register as it was, in these cases.
+The stop refuses a write in these cases and sets ``write_refused``. A refused THRESHOLD or GEOMETRY byte leaves its register as it was, a refused enable set leaves ``enable`` at 0, and a refused commit is handled as given under Table port.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +368,7 @@ The stop refuses a write, sets ``write_refused`` and leaves the register as it w
    * - THRESHOLD or GEOMETRY byte
      - ``enable`` is 1, or ``idle`` reads 0
    * - table word commit
-     - ``enable`` is 1, ``idle`` or ``core_ready`` reads 0, or the previous word is not yet acknowledged by the core
+     - ``enable`` is 1, ``idle`` or ``core_ready`` reads 0, the previous word is not yet acknowledged by the core, or an earlier commit of the same frame was refused
    * - CONTROL with ``enable`` going from 0 to 1
      - ``idle`` reads 0, or a table word is not yet acknowledged
 
@@ -375,7 +376,7 @@ Clearing ``enable`` is always accepted, and ``level_marker`` takes the value of 
 
 The threshold and the geometry table are copied by the core when it sees ``enable`` rise, and again after a core reset if ``enable`` is 1. Because they cannot change while ``enable`` is 1, the copy never sees a byte in mid-change.
 
-The normal sequence is: clear ``enable``, wait for ``idle``, write THRESHOLD, GEOMETRY, TABLE_ADDRESS and the table words, read STATUS to check ``write_refused``, and set ``enable``. The first start of level after that is scored. Clearing ``enable`` lets the level in progress finish, and the core then accepts no start of level.
+The normal sequence is: clear ``enable``, wait for ``idle``, write THRESHOLD, GEOMETRY, TABLE_ADDRESS and the table words, read STATUS to check ``write_refused``, and set ``enable``. ``write_refused`` stays set until the next accepted enable set or ring reset, so after a reload the host checks TABLE_ADDRESS instead. The first start of level after that is scored. Clearing ``enable`` lets the level in progress finish, and the core then accepts no start of level.
 
 Where requests meet
 -------------------
@@ -400,7 +401,7 @@ Where requests meet
    * - core reset during a pixel or record transfer
      - ``pix_tready`` and ``det_tvalid`` are low from the second ``clk`` edge after ``rst_n`` falls until the level is restarted; the queue is emptied and the level in progress is discarded
    * - ring reset during a frame
-     - the frame is cut; the stop then drives ``ring_out_valid`` low until it has seen one idle input cycle, so the tail of the frame is not passed on
+     - the frame is cut; the stop then drives ``ring_out_valid`` low until it has seen one idle input cycle, so the tail of the frame is not passed on. A frame that starts after the reset ends, after an idle input cycle, is served
    * - core reset while a table word crosses
      - the core writes the held word again after its reset and aligns its acknowledge before raising ``core_ready``, so a word is never lost
    * - ring reset while a table word crosses
@@ -425,8 +426,14 @@ Resets
 
 Each reset must be held low for at least 320 ns (8 ``ring_clk`` cycles), and ``clk`` and ``ring_clk`` must run during it.
 
-- ``rst_n`` alone empties the queue, discards the level in progress and a marker that waits, and clears STATUS bits 3 to 6. During it ``pix_tready`` and ``det_tvalid`` are low and the stop reads ``core_ready`` as 0. Its assertion is synchronized to ``clk``, so no memory pin changes between clock edges. After it the core writes the held table word if it is valid and raises ``core_ready``, and then copies the configuration if ``enable`` is 1. It then waits for a start of level.
-- ``ring_rst_n`` alone clears CONTROL, ``write_refused`` and the frame state, so ``enable`` and ``level_marker`` read 0. THRESHOLD, GEOMETRY, TABLE_ADDRESS, TABLE_DATA and the held word are not reset by it. The core finishes the level in progress with its own copy of the configuration and the marker setting that it read at the level's start, then idles.
+- ``rst_n`` alone empties the queue, discards the level in progress and a marker that waits, and clears STATUS bits 3 to 6. During it ``pix_tready`` and ``det_tvalid`` are low, and STATUS reads ``idle`` 1 and ``core_ready`` 0. Its assertion is synchronized to ``clk``, so no memory pin changes between clock edges. After it the core writes the held table word if it is valid and raises ``core_ready``, and then copies the configuration if ``enable`` is 1. It then waits for a start of level.
+- ``ring_rst_n`` alone clears CONTROL, ``write_refused`` and the frame state, so ``enable`` and ``level_marker`` read 0. The core finishes the level in progress with its own copy of the configuration and the marker setting that it read at the level's start, then idles. The fall and the rise of ``ring_rst_n`` each pass two flops on ``ring_clk``. Counting the first ``ring_clk`` edge after ``ring_rst_n`` falls as the first:
+
+  - The stop works normally at the first and second edges. Bytes taken there write their registers, and a table word whose byte 7 is taken there is committed.
+  - The reset takes effect at the second edge. From then ``ring_out_valid`` and ``ring_out_data`` are 0, so the byte taken at the second edge is not passed on, and from the third edge no byte is taken until the release. A fall that meets an edge within the synchronizer's setup window can take effect one edge later.
+  - THRESHOLD, GEOMETRY, TABLE_ADDRESS, TABLE_DATA and the held word with its valid flag are not reset. Each keeps either its value from before the edge at which the reset takes effect or the value that this edge writes, whenever the reset falls.
+  - The reset leaves the stop two ``ring_clk`` edges after ``ring_rst_n`` rises, and the stop takes bytes again from the third edge after the rise. A frame whose first byte comes at that edge, with the input idle at the edge before, is taken like any other.
+
 - Both together leave the detector idle, with ``enable`` clear and the registers that ``ring_rst_n`` does not reset unchanged.
 
 Release 1.1 hosts

@@ -159,8 +159,6 @@ After the last strip of a level the scorer always runs the drain position, after
 Level-end marker
 ----------------
 
-Release 1.2 adds the marker as a functional ECO on the signed-off release 1.1 layout. The release 1.1 sources stay in rtl/, and eco/ holds the change as patches that the build applies to a copy (see the integration notes).
-
 The marker unit watches the level from its accepted start to the point where the core is idle again, and then pushes one marker record when the level's setting asks for it. Its registers are:
 
 .. list-table::
@@ -191,7 +189,7 @@ The queue's write port takes ``marker_select ? marker : record_data``. The selec
 
 The marker follows the drain of the level's last strip, so it adds no cycle inside a level and a strip still takes 990 cycles.
 
-LANES is 6, set from trial synthesis to come nearest the planned 32,000 cells. A 1280x720 level then has 27 x 89 = 2,403 strips, or 23.8 ms at 100 MHz. A four-levels-per-octave pyramid is about 3.4 times the base level, so the core scores about 12.4 such 720p frames a second at full load (15 at the planned 8 lanes, where a 720p15 pyramid loads the core about 90%).
+LANES is 6, set from trial synthesis to come nearest the planned 32,000 cells. A 1280x720 level then has 27 x 89 = 2,403 strips of 990 cycles (23.8 ms), and the whole level takes 24.0 ms at one sample a cycle. A four-levels-per-octave pyramid is about 3.4 times the base level, so the core scores about 12.4 such 720p frames a second at full load (15 at the planned 8 lanes, where a 720p15 pyramid loads the core about 90%).
 
 Unit boundaries
 ---------------
@@ -262,7 +260,7 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. The modes are ``func`` and ``shift`` (scan shift, ``scan_en`` = 1, both clocks at 25 MHz). We time at the slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C, minimum RC) with 5% OCV on cells and nets. The kit characterizes the SRAMs' fast view at -55 C, and we use it at the fast corner as given.
 
-The core reset is synchronized in both directions: ``rst_n`` passes two flops on ``clk`` before it reaches the core's flops, so a reset never moves a memory pin between clock edges, and in particular never disturbs the stored tables. ``clk`` must run during the reset. The ring reset is asserted asynchronously and released through two flops on ``ring_clk``. In scan mode both synchronizers are bypassed so the reset ports control every flop. Each reset is held for at least 320 ns, which covers the synchronizers on both clocks.
+Both resets are synchronized in both directions. ``rst_n`` passes two flops on ``clk`` before it reaches the core's flops, so a reset never moves a memory pin between clock edges, and in particular never disturbs the stored tables. ``ring_rst_n`` passes two flops on ``ring_clk`` before it reaches the ring stop, so no clock-gate enable of a kept ring register and no ring output moves between ``ring_clk`` edges. Both clocks must run during either reset. In scan mode both synchronizers are bypassed so the reset ports control every flop. Each reset is held for at least 320 ns, which covers the synchronizers on both clocks.
 
 Crossings, all through ``hog_sync``:
 
@@ -305,7 +303,7 @@ The grid has Metal1 rails, horizontal Metal5 straps with macro grids over each S
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9c972f3, which also fixed the outline in the flow. Its RTL is unchanged since 67ad79b, because the first whole sign-off run called for no RTL change: the one check that failed on the RTL's form (``rtl``) was met by keeping the RTL's registers through synthesis. The freeze's scan netlist has 31,961 cells without buffers and ties and 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 9c972f3, which also fixed the outline in the flow. Two changes followed, each with its reason: the level-end marker, and the ring reset that is synchronized in both directions with the frame taken at the first edge out of that reset. The freeze's scan netlist has 31,961 cells without buffers and ties and 840,818 um2 of standard cells, and the outline from 48% utilization is a die of 2,647.68 x 1,765.26 um (4.674 mm2, 1.5:1, long side horizontal). Later RTL changes need a reason from a report, a review or a failing test.
 
 Budgets
 -------
@@ -316,7 +314,7 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the setup unc
 - Interpolation: the slope register to value register path (9-bit slope times the 5-bit fraction, added to 32 times the knot) arrives at 5.35 ns, 3.78 ns inside the cycle, so the spare pipeline edge is not used.
 - Latency: five edges from the banks' sampling edge to the lane sum register, the limit.
 - Bank hold: bank inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one. The bank clock pins are fed ahead of the register leaves and hold repair covers the rest.
-- Reset length: 320 ns is 8 ring_clk cycles and 32 clk cycles. The core reset reaches the core two clk edges after rst_n falls, and the ring reset reaches the stop at once and leaves two ring_clk edges after ring_rst_n rises. After a core reset the configuration unit takes four clk cycles to rewrite the held word and align its acknowledge before core_ready rises.
+- Reset length: 320 ns is 8 ring_clk cycles and 32 clk cycles. The core reset reaches the core two clk edges after rst_n falls, and the ring reset reaches the stop at the second ring_clk edge after ring_rst_n falls and leaves it two ring_clk edges after ring_rst_n rises. After a core reset the configuration unit takes four clk cycles to rewrite the held word and align its acknowledge before core_ready rises.
 
 Scan and clock gating
 ---------------------
