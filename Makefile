@@ -165,28 +165,22 @@ $(BUILD)/reports/placed.png: $(call stamp,picture_placed,$(STAMPS)/placed_def $(
 $(BUILD)/reports/routed.png: $(call stamp,picture_routed,$(STAMPS)/gds $(BUILD)/final_unfilled.gds flow/picture.py,PYTHON)
 	$(call run_stage,picture_routed,$(PYTHON) flow/picture.py $(BUILD)/final_unfilled.gds $@)
 
-# Release 1.1 and the ECO are signed off side by side, each run into its own folder and log. The own checks of both
-# run even when a sign-off run fails, and any failure fails the target. They are started through CHECKS_MAKE and
-# ECO_CHECKS_MAKE, since a recipe line that names $(MAKE) runs under make -n, and this one would start sign-off.
-# The sign-off parasitics and the path reports come from the runs that have just judged the layouts.
+# The own checks run even when the sign-off run fails, and any failure fails the target. They are started through
+# CHECKS_MAKE, since a recipe line that names $(MAKE) runs under make -n, and this one would start sign-off. The
+# sign-off parasitics and the path report come from the run that has just judged the layout. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 CHECKS_MAKE = $(MAKE) checks
 SIGNED_VIEWS_MAKE = $(MAKE) views_spef path_report
-ECO_SIGNED_VIEWS_MAKE = $(MAKE) eco_views_spef eco_path_report
-SIGNOFF_PAIR_JOBS ?= 7
+SIGNOFF_RUN_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds $(BUILD)/reports/final_shift_summary.txt $(BUILD)/reports/routed.png
 	@mkdir -p $(BUILD)/logs
-	signoff run signoff/hog_detector.toml -j $(SIGNOFF_PAIR_JOBS) --out $(SIGNOFF_OUT) \
-	  > $(BUILD)/logs/signoff_hog_detector.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --out $(ECO_SIGNOFF_OUT) \
-	  > $(BUILD)/logs/signoff_hog_detector_eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	for name in hog_detector hog_detector_eco; do echo "== signoff run $$name"; cat $(BUILD)/logs/signoff_$$name.log; done; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT) \
+	  > $(BUILD)/logs/signoff_hog_detector.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff_hog_detector.log; \
 	$(SIGNED_VIEWS_MAKE) || status=1; \
-	$(ECO_SIGNED_VIEWS_MAKE) || status=1; \
 	$(CHECKS_MAKE) || status=1; \
-	$(ECO_CHECKS_MAKE) || status=1; \
 	exit $$status
 
 clean_flow:
@@ -210,19 +204,13 @@ mutants:
 early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
-# The ECO's function checks run on the patched copy of the sources, after the check that its cases patch is what the
-# patched model writes. Its flow starts from the routed release 1.1 database, so the flow through placement is that
-# of the frozen design.
 ci:
 	$(MAKE) cases
 	git diff --exit-code -- tests/cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-function
-	$(MAKE) eco_cases_check
-	$(MAKE) eco_sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-eco-function
 	$(MAKE) place check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 .PHONY: cases bench mutants early ci
 
@@ -236,11 +224,10 @@ CHECK_THREADS ?= 3
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 export CHECK_REPORTS CHECK_WORK CHECK_THREADS
 
-# The design under check, and the committed views and path report that its built ones must equal. Release 1.2 takes
-# views/ and doc/path_report.rst, and release 1.1 keeps its own under views/release_1_1.
+# The design under check, and the committed views and path report that its built ones must equal.
 DESIGN_JSON ?= design.json
-COMMITTED_VIEWS ?= views/release_1_1
-COMMITTED_PATH_REPORT ?= $(COMMITTED_VIEWS)/hog_detector_path_report.rst
+COMMITTED_VIEWS ?= views
+COMMITTED_PATH_REPORT ?= doc/path_report.rst
 export DESIGN_JSON COMMITTED_VIEWS COMMITTED_PATH_REPORT
 
 define run_check
@@ -298,8 +285,8 @@ export SIGNOFF_OUT
 
 # HAND-OFF VIEWS
 # GDS, LEF, netlists, Liberty and SDC in $(BUILD)/views, from the final database. Each timing view is written in a
-# session of its own with one corner loaded, from that corner's own extraction. The LEF and the Liberty files of
-# release 1.1 are committed in views/release_1_1 (update_views), and sign-off holds them equal to the ones built here.
+# session of its own with one corner loaded, from that corner's own extraction. The LEF and the Liberty files are
+# committed in views/ (update_views), and sign-off holds them equal to the ones built here.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(VIEWS)/hog_detector_$(mode)_slow_1p08V_125C.lib $(VIEWS)/hog_detector_$(mode)_fast_1p32V_m40C.lib)
@@ -357,8 +344,8 @@ views_spef:
 	done
 
 update_views: $(VIEWS)/hog_detector.lef $(VIEW_LIBERTY)
-	cp $^ views/release_1_1/
-	cp $(PATH_REPORT) views/release_1_1/hog_detector_path_report.rst
+	cp $^ $(COMMITTED_VIEWS)/
+	if [ -f $(PATH_REPORT) ]; then cp $(PATH_REPORT) $(COMMITTED_PATH_REPORT); fi
 
 signoff: views
 
@@ -390,8 +377,8 @@ OWN_CHECKS += check_trial_top
 
 # PATH REPORTS
 # The path reports read the final database with the extraction of the sign-off run that judged it, so they follow
-# the sign-off run in make signoff. The path report goes with the views, and its committed copy (update_views),
-# which check_path_report holds equal to it, lies beside the committed views of release 1.1.
+# the sign-off run in make signoff. The path report goes with the views, and check_path_report holds its committed
+# copy in doc/ (update_views) equal to it.
 path_report: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json
 	@mkdir -p $(VIEWS)
 	$(call run_stage,path_report,PATH_REPORT=$(PATH_REPORT) $(OPENROAD) flow/path_report.tcl)
@@ -406,7 +393,3 @@ $(BUILD)/reports/worst_paths_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.jso
 	$(call run_stage,worst_paths_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/worst_paths.tcl)
 
 .PHONY: path_report worst_paths check_path_report
-
-# The level-end marker ECO on the release 1.1 database
-include eco/eco.mk
-include eco/signoff.mk

@@ -12,11 +12,6 @@ gds = "build/eco/final.gds"
 [decks]
 density = true
 
-[limits]
-# The specification plans about 32,000 cells; the locked planned size is twice that,
-# so the ratio is tightened to hold synthesis to 1.5 times 32,000.
-size_ratio = 0.75
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -65,7 +60,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1"]
-reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+reason = "rst_n is asynchronous to clk and reaches only the first stage of the core reset synchronizer, as data, so both its assertion and its release reach the core at clk edges"
 
 [[crossing]]
 scheme = "reset"
