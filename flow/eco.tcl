@@ -55,6 +55,47 @@ set cells_before [llength [$block getInsts]]
 # a few tens of picoseconds on single paths. New and resized cells are legalized, and only their nets are routed
 # again.
 global_route -start_incremental
+
+# CAPACITANCE ON THE EXTRACTED NETS
+# repair_design has no wire estimate here, so it misses a net whose routed wire alone breaks its driver's limit,
+# such as a long bank output to one gate. Each such net gets a buffer halfway between its driver and its loads.
+report_check_types -max_capacitance -violators > $build/reports/eco_capacitance.txt
+set channel [open $build/reports/eco_capacitance.txt]
+set capacitance_report [read $channel]
+close $channel
+set dbu [$block getDbUnitsPerMicron]
+set capacitance_buffers 0
+foreach line [split $capacitance_report \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> driver_name]} {
+    continue
+  }
+  set driver [$block findITerm $driver_name]
+  if {$driver eq "NULL"} {
+    error "no driver pin $driver_name for the capacitance miss: $line"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set load_x 0
+  set load_y 0
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "no load pins on the net of $driver_name"
+  }
+  set x [expr {($driver_x + $load_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y / [llength $loads]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $x $y] \
+    -buffer_name capacitance_buffer_$capacitance_buffers -net_name capacitance_net_$capacitance_buffers
+  puts "capacitance buffer $capacitance_buffers on $driver_name, [llength $loads] loads, at $x $y"
+  incr capacitance_buffers
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.04
 repair_timing -setup -setup_margin 0.25 -repair_tns 100
