@@ -10,62 +10,10 @@ MACRO hog_detector
   FOREIGN hog_detector 0 0 ;
   CLASS BLOCK ;
   SIZE 2647.68 BY 1765.26 ;
-  PIN VDD
-    DIRECTION INOUT ;
-    USE POWER ;
-    PORT
-      LAYER TopMetal2 ;
-        RECT  11.24 1700.24 2636.44 1710.24 ;
-        RECT  11.24 1600.24 2636.44 1610.24 ;
-        RECT  11.24 1500.24 2636.44 1510.24 ;
-        RECT  11.24 1400.24 2636.44 1410.24 ;
-        RECT  11.24 1300.24 2636.44 1310.24 ;
-        RECT  11.24 1200.24 2636.44 1210.24 ;
-        RECT  11.24 1100.24 2636.44 1110.24 ;
-        RECT  11.24 1000.24 2636.44 1010.24 ;
-        RECT  11.24 900.24 2636.44 910.24 ;
-        RECT  11.24 800.24 2636.44 810.24 ;
-        RECT  11.24 700.24 2636.44 710.24 ;
-        RECT  11.24 600.24 2636.44 610.24 ;
-        RECT  11.24 500.24 2636.44 510.24 ;
-        RECT  11.24 400.24 2636.44 410.24 ;
-        RECT  11.24 300.24 2636.44 310.24 ;
-        RECT  11.24 200.24 2636.44 210.24 ;
-        RECT  11.24 100.24 2636.44 110.24 ;
-        RECT  11.24 1749.02 2636.44 1754.02 ;
-        RECT  11.24 11.24 2636.44 16.24 ;
-    END
-  END VDD
-  PIN VSS
-    DIRECTION INOUT ;
-    USE GROUND ;
-    PORT
-      LAYER TopMetal2 ;
-        RECT  11.24 1650.24 2636.44 1660.24 ;
-        RECT  11.24 1550.24 2636.44 1560.24 ;
-        RECT  11.24 1450.24 2636.44 1460.24 ;
-        RECT  11.24 1350.24 2636.44 1360.24 ;
-        RECT  11.24 1250.24 2636.44 1260.24 ;
-        RECT  11.24 1150.24 2636.44 1160.24 ;
-        RECT  11.24 1050.24 2636.44 1060.24 ;
-        RECT  11.24 950.24 2636.44 960.24 ;
-        RECT  11.24 850.24 2636.44 860.24 ;
-        RECT  11.24 750.24 2636.44 760.24 ;
-        RECT  11.24 650.24 2636.44 660.24 ;
-        RECT  11.24 550.24 2636.44 560.24 ;
-        RECT  11.24 450.24 2636.44 460.24 ;
-        RECT  11.24 350.24 2636.44 360.24 ;
-        RECT  11.24 250.24 2636.44 260.24 ;
-        RECT  11.24 150.24 2636.44 160.24 ;
-        RECT  11.24 50.24 2636.44 60.24 ;
-        RECT  21.24 1739.02 2626.44 1744.02 ;
-        RECT  21.24 21.24 2626.44 26.24 ;
-    END
-  END VSS
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.197 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 88.119 LAYER Metal4 ;
     ANTENNAGATEAREA 1.4508 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -75,7 +23,7 @@ MACRO hog_detector
   PIN det_tdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 11.645 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 68.573 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -85,7 +33,7 @@ MACRO hog_detector
   PIN det_tdata[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -95,10 +43,8 @@ MACRO hog_detector
   PIN det_tdata[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 27.0079 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 2.41 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.037 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 917.6 2647.68 917.8 ;
@@ -107,7 +53,7 @@ MACRO hog_detector
   PIN det_tdata[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.941 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -117,7 +63,7 @@ MACRO hog_detector
   PIN det_tdata[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 59.741 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 86.141 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -127,7 +73,7 @@ MACRO hog_detector
   PIN det_tdata[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.557 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.61 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -137,7 +83,7 @@ MACRO hog_detector
   PIN det_tdata[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.133 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.237 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -147,8 +93,12 @@ MACRO hog_detector
   PIN det_tdata[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 58.455 LAYER Metal3 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 38.5279 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 9.0489 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 29.914 LAYER Metal5 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 919.7 2647.68 919.9 ;
@@ -157,10 +107,8 @@ MACRO hog_detector
   PIN det_tdata[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.1759 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 34.75 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 871.4 2647.68 871.6 ;
@@ -169,7 +117,7 @@ MACRO hog_detector
   PIN det_tdata[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 51.569 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 80.657 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -179,7 +127,7 @@ MACRO hog_detector
   PIN det_tdata[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.845 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -189,10 +137,8 @@ MACRO hog_detector
   PIN det_tdata[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.7579 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 8.794 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.697 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 888.2 2647.68 888.4 ;
@@ -221,7 +167,7 @@ MACRO hog_detector
   PIN det_tdata[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -231,7 +177,7 @@ MACRO hog_detector
   PIN det_tdata[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.093 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.869 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -241,7 +187,7 @@ MACRO hog_detector
   PIN det_tdata[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.025 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -251,7 +197,7 @@ MACRO hog_detector
   PIN det_tdata[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.965 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.61 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -261,7 +207,7 @@ MACRO hog_detector
   PIN det_tdata[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.941 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -271,7 +217,7 @@ MACRO hog_detector
   PIN det_tdata[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -291,7 +237,7 @@ MACRO hog_detector
   PIN det_tdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.121 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.793 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -301,7 +247,7 @@ MACRO hog_detector
   PIN det_tdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 57.521 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 77.297 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -311,7 +257,7 @@ MACRO hog_detector
   PIN det_tdata[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.845 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.805 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -321,7 +267,7 @@ MACRO hog_detector
   PIN det_tdata[31]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 1.911 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -331,10 +277,8 @@ MACRO hog_detector
   PIN det_tdata[32]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.6959 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 39.848 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 6.557 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 844.1 2647.68 844.3 ;
@@ -343,9 +287,9 @@ MACRO hog_detector
   PIN det_tdata[33]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.5999 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.0799 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 21.562 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 25.846 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
@@ -355,7 +299,7 @@ MACRO hog_detector
   PIN det_tdata[34]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.61 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.965 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -365,7 +309,7 @@ MACRO hog_detector
   PIN det_tdata[35]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 4.058 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 67.325 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -375,7 +319,7 @@ MACRO hog_detector
   PIN det_tdata[36]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.285 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.941 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -385,7 +329,7 @@ MACRO hog_detector
   PIN det_tdata[37]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.189 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 65.213 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -395,7 +339,7 @@ MACRO hog_detector
   PIN det_tdata[38]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.901 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -405,7 +349,7 @@ MACRO hog_detector
   PIN det_tdata[39]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.373 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -415,8 +359,10 @@ MACRO hog_detector
   PIN det_tdata[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.255 LAYER Metal3 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 5.8759 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 10.726 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 831.5 2647.68 831.7 ;
@@ -425,8 +371,10 @@ MACRO hog_detector
   PIN det_tdata[40]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 5.9839 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 30.046 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 848.3 2647.68 848.5 ;
@@ -435,7 +383,7 @@ MACRO hog_detector
   PIN det_tdata[41]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.389 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.381 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -445,9 +393,9 @@ MACRO hog_detector
   PIN det_tdata[42]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.8879 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 5.9459 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 33.406 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 11.902 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
@@ -457,10 +405,8 @@ MACRO hog_detector
   PIN det_tdata[43]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.0799 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 34.75 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 856.7 2647.68 856.9 ;
@@ -469,7 +415,7 @@ MACRO hog_detector
   PIN det_tdata[44]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 59.799 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 63.869 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -479,7 +425,7 @@ MACRO hog_detector
   PIN det_tdata[45]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -489,10 +435,8 @@ MACRO hog_detector
   PIN det_tdata[46]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.9839 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 26.014 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 865.1 2647.68 865.3 ;
@@ -501,7 +445,7 @@ MACRO hog_detector
   PIN det_tdata[47]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.439 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -511,10 +455,8 @@ MACRO hog_detector
   PIN det_tdata[48]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.7139 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 30.718 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 825.2 2647.68 825.4 ;
@@ -523,7 +465,7 @@ MACRO hog_detector
   PIN det_tdata[49]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.572 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -533,7 +475,7 @@ MACRO hog_detector
   PIN det_tdata[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 66.869 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -543,10 +485,8 @@ MACRO hog_detector
   PIN det_tdata[50]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.8079 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 35.758 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.921 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 833.6 2647.68 833.8 ;
@@ -555,8 +495,10 @@ MACRO hog_detector
   PIN det_tdata[51]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.502 LAYER Metal3 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.2239 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 1.486 LAYER Metal4 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 852.5 2647.68 852.7 ;
@@ -565,7 +507,7 @@ MACRO hog_detector
   PIN det_tdata[52]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.697 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.793 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -575,10 +517,8 @@ MACRO hog_detector
   PIN det_tdata[53]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.9059 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 2.158 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 873.5 2647.68 873.7 ;
@@ -587,7 +527,7 @@ MACRO hog_detector
   PIN det_tdata[54]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.805 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -597,7 +537,7 @@ MACRO hog_detector
   PIN det_tdata[55]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.381 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.997 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -607,7 +547,7 @@ MACRO hog_detector
   PIN det_tdata[56]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 69.533 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -617,7 +557,7 @@ MACRO hog_detector
   PIN det_tdata[57]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.601 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.561 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -627,10 +567,8 @@ MACRO hog_detector
   PIN det_tdata[58]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.8759 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 21.814 LAYER Metal4 ;
-    ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 821 2647.68 821.2 ;
@@ -639,7 +577,7 @@ MACRO hog_detector
   PIN det_tdata[59]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.575 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.325 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -649,7 +587,7 @@ MACRO hog_detector
   PIN det_tdata[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.421 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 62.369 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -659,9 +597,9 @@ MACRO hog_detector
   PIN det_tdata[60]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.9999 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.4799 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 29.794 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 23.83 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
@@ -671,7 +609,7 @@ MACRO hog_detector
   PIN det_tdata[61]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 9.821 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -681,7 +619,7 @@ MACRO hog_detector
   PIN det_tdata[62]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 6.807 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.389 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -691,7 +629,7 @@ MACRO hog_detector
   PIN det_tdata[63]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.525 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -701,7 +639,7 @@ MACRO hog_detector
   PIN det_tdata[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.095 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -711,7 +649,7 @@ MACRO hog_detector
   PIN det_tdata[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 6.365 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -721,9 +659,9 @@ MACRO hog_detector
   PIN det_tdata[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.4879 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.3919 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 25.4 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.906 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal3 ;
@@ -733,7 +671,7 @@ MACRO hog_detector
   PIN det_tdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 59.22 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 87.869 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -743,10 +681,8 @@ MACRO hog_detector
   PIN det_tready
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.3919 LAYER Metal3 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 1.402 LAYER Metal4 ;
-    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 7.325 LAYER Metal3 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT  2646.96 823.1 2647.68 823.3 ;
@@ -755,7 +691,7 @@ MACRO hog_detector
   PIN det_tvalid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.129 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.477 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -765,7 +701,7 @@ MACRO hog_detector
   PIN pix_tdata[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.805 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.221 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -775,7 +711,7 @@ MACRO hog_detector
   PIN pix_tdata[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.889 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.317 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -785,7 +721,7 @@ MACRO hog_detector
   PIN pix_tdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.143 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.151 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -795,7 +731,7 @@ MACRO hog_detector
   PIN pix_tdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.573 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.767 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -805,7 +741,7 @@ MACRO hog_detector
   PIN pix_tdata[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.951 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.517 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -815,7 +751,7 @@ MACRO hog_detector
   PIN pix_tdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.709 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -825,7 +761,7 @@ MACRO hog_detector
   PIN pix_tdata[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.317 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 8.573 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -835,7 +771,7 @@ MACRO hog_detector
   PIN pix_tdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.997 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -845,8 +781,12 @@ MACRO hog_detector
   PIN pix_tlast
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
-    ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 152.8219 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
+    ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 2.938 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal3 ;
         RECT  0 632 0.72 632.2 ;
@@ -855,7 +795,7 @@ MACRO hog_detector
   PIN pix_tready
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.413 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 155.895 LAYER Metal3 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -865,7 +805,7 @@ MACRO hog_detector
   PIN pix_tuser[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 9.389 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 9.197 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -875,7 +815,7 @@ MACRO hog_detector
   PIN pix_tuser[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.389 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.613 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -885,7 +825,7 @@ MACRO hog_detector
   PIN pix_tuser[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.505 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.985 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -895,7 +835,7 @@ MACRO hog_detector
   PIN pix_tuser[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.093 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.805 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -905,7 +845,7 @@ MACRO hog_detector
   PIN pix_tuser[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 9.113 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 7.133 LAYER Metal3 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
@@ -915,9 +855,9 @@ MACRO hog_detector
   PIN pix_tvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 116.6719 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 152.7299 LAYER Metal3 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
-    ANTENNAPARTIALMETALAREA 0.1449 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
     ANTENNAPARTIALMETALAREA 2.938 LAYER Metal5 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
@@ -929,7 +869,7 @@ MACRO hog_detector
   PIN ring_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.197 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.281 LAYER Metal4 ;
     ANTENNAGATEAREA 1.4508 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -939,11 +879,9 @@ MACRO hog_detector
   PIN ring_in_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 88.3159 LAYER Metal4 ;
-    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
-    ANTENNAPARTIALMETALAREA 179.482 LAYER Metal5 ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
-    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 90.497 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2435.9 1764.54 2436.1 1765.26 ;
@@ -952,9 +890,10 @@ MACRO hog_detector
   PIN ring_in_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.0139 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 86.6359 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
-    ANTENNAPARTIALMETALAREA 4.282 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 112.954 LAYER Metal5 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
@@ -964,9 +903,9 @@ MACRO hog_detector
   PIN ring_in_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 93.3559 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 89.6599 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
-    ANTENNAPARTIALMETALAREA 172.954 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 149.242 LAYER Metal5 ;
     ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
@@ -977,8 +916,10 @@ MACRO hog_detector
   PIN ring_in_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
-    ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.3419 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 1.498 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2443.1 1764.54 2443.3 1765.26 ;
@@ -987,9 +928,10 @@ MACRO hog_detector
   PIN ring_in_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.3419 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 87.9679 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
-    ANTENNAPARTIALMETALAREA 1.498 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 132.73 LAYER Metal5 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
@@ -999,11 +941,11 @@ MACRO hog_detector
   PIN ring_in_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 80.9239 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 82.4359 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
     ANTENNAPARTIALMETALAREA 0.8234 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.1764 LAYER TopVia1 ;
-    ANTENNAPARTIALMETALAREA 37.8184 LAYER TopMetal1 ;
+    ANTENNAPARTIALMETALAREA 37.1296 LAYER TopMetal1 ;
     ANTENNAGATEAREA 0.3146 LAYER TopMetal1 ;
     PORT
       LAYER Metal4 ;
@@ -1013,9 +955,11 @@ MACRO hog_detector
   PIN ring_in_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 86.129 LAYER Metal4 ;
-    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;
-    ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 87.1399 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 130.234 LAYER Metal5 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
+    ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
         RECT  2450.3 1764.54 2450.5 1765.26 ;
@@ -1024,9 +968,10 @@ MACRO hog_detector
   PIN ring_in_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.5099 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 87.3079 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
-    ANTENNAPARTIALMETALAREA 1.498 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 133.498 LAYER Metal5 ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal5 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal5 ;
     PORT
       LAYER Metal4 ;
@@ -1036,7 +981,7 @@ MACRO hog_detector
   PIN ring_in_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.533 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
     ANTENNAGATEAREA 0.7254 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1046,7 +991,7 @@ MACRO hog_detector
   PIN ring_out_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.877 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.281 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1056,7 +1001,7 @@ MACRO hog_detector
   PIN ring_out_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.793 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1066,7 +1011,7 @@ MACRO hog_detector
   PIN ring_out_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.449 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1076,7 +1021,7 @@ MACRO hog_detector
   PIN ring_out_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.281 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1086,7 +1031,7 @@ MACRO hog_detector
   PIN ring_out_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.305 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.793 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1096,7 +1041,7 @@ MACRO hog_detector
   PIN ring_out_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 3.317 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 1.877 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1106,7 +1051,7 @@ MACRO hog_detector
   PIN ring_out_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.793 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 4.565 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1116,7 +1061,7 @@ MACRO hog_detector
   PIN ring_out_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.281 LAYER Metal4 ;
     ANTENNADIFFAREA 1.4136 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1136,7 +1081,7 @@ MACRO hog_detector
   PIN ring_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 2.439 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.221 LAYER Metal4 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1146,7 +1091,7 @@ MACRO hog_detector
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 13.049 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 8.681 LAYER Metal4 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1156,7 +1101,7 @@ MACRO hog_detector
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.765 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.969 LAYER Metal4 ;
     ANTENNAGATEAREA 0.3146 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1246,11 +1191,11 @@ MACRO hog_detector
   PIN scan_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 84.9559 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 82.0999 LAYER Metal4 ;
     ANTENNAPARTIALCUTAREA 0.0361 LAYER Via4 ;
-    ANTENNAPARTIALMETALAREA 1.1514 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.4634 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.1764 LAYER TopVia1 ;
-    ANTENNAPARTIALMETALAREA 79.704 LAYER TopMetal1 ;
+    ANTENNAPARTIALMETALAREA 79.0152 LAYER TopMetal1 ;
     ANTENNAGATEAREA 0.8138 LAYER TopMetal1 ;
     PORT
       LAYER Metal4 ;
@@ -1260,7 +1205,7 @@ MACRO hog_detector
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.001 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
     ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1290,7 +1235,7 @@ MACRO hog_detector
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 1.457 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
     ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1300,7 +1245,7 @@ MACRO hog_detector
   PIN scan_out[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 7.202 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.449 LAYER Metal4 ;
     ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
@@ -1330,13 +1275,65 @@ MACRO hog_detector
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.825 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.365 LAYER Metal4 ;
     ANTENNADIFFAREA 0.7086 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT  2457.5 0 2457.7 0.72 ;
     END
   END scan_out[7]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  11.24 1700.24 2636.44 1710.24 ;
+        RECT  11.24 1600.24 2636.44 1610.24 ;
+        RECT  11.24 1500.24 2636.44 1510.24 ;
+        RECT  11.24 1400.24 2636.44 1410.24 ;
+        RECT  11.24 1300.24 2636.44 1310.24 ;
+        RECT  11.24 1200.24 2636.44 1210.24 ;
+        RECT  11.24 1100.24 2636.44 1110.24 ;
+        RECT  11.24 1000.24 2636.44 1010.24 ;
+        RECT  11.24 900.24 2636.44 910.24 ;
+        RECT  11.24 800.24 2636.44 810.24 ;
+        RECT  11.24 700.24 2636.44 710.24 ;
+        RECT  11.24 600.24 2636.44 610.24 ;
+        RECT  11.24 500.24 2636.44 510.24 ;
+        RECT  11.24 400.24 2636.44 410.24 ;
+        RECT  11.24 300.24 2636.44 310.24 ;
+        RECT  11.24 200.24 2636.44 210.24 ;
+        RECT  11.24 100.24 2636.44 110.24 ;
+        RECT  11.24 1749.02 2636.44 1754.02 ;
+        RECT  11.24 11.24 2636.44 16.24 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  11.24 1650.24 2636.44 1660.24 ;
+        RECT  11.24 1550.24 2636.44 1560.24 ;
+        RECT  11.24 1450.24 2636.44 1460.24 ;
+        RECT  11.24 1350.24 2636.44 1360.24 ;
+        RECT  11.24 1250.24 2636.44 1260.24 ;
+        RECT  11.24 1150.24 2636.44 1160.24 ;
+        RECT  11.24 1050.24 2636.44 1060.24 ;
+        RECT  11.24 950.24 2636.44 960.24 ;
+        RECT  11.24 850.24 2636.44 860.24 ;
+        RECT  11.24 750.24 2636.44 760.24 ;
+        RECT  11.24 650.24 2636.44 660.24 ;
+        RECT  11.24 550.24 2636.44 560.24 ;
+        RECT  11.24 450.24 2636.44 460.24 ;
+        RECT  11.24 350.24 2636.44 360.24 ;
+        RECT  11.24 250.24 2636.44 260.24 ;
+        RECT  11.24 150.24 2636.44 160.24 ;
+        RECT  11.24 50.24 2636.44 60.24 ;
+        RECT  21.24 1739.02 2626.44 1744.02 ;
+        RECT  21.24 21.24 2626.44 26.24 ;
+    END
+  END VSS
   OBS
     LAYER Metal1 ;
      RECT  0 0 2647.68 1765.26 ;
