@@ -57,16 +57,26 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # CAPACITANCE ON THE EXTRACTED NETS
-# repair_design has no wire estimate here, so it misses a net whose routed wire alone breaks its driver's limit,
-# such as a long bank output to one gate. Each such net gets a buffer halfway between its driver and its loads.
-report_check_types -max_capacitance -violators > $build/reports/eco_capacitance.txt
+# repair_design has no wire estimate here, so it misses a net whose routed wire alone comes near its driver's limit,
+# such as a long bank output to one gate. Each net within 10% of the limit, the margin of repair_design, gets a buffer
+# halfway between its driver and its loads, since sign-off's extraction and the routing of nearby nets move such a
+# net by a few femtofarads.
+set capacitance_margin 0.9
+report_check_types -max_capacitance -max_count 1000 -digits 5 > $build/reports/eco_capacitance.txt
 set channel [open $build/reports/eco_capacitance.txt]
 set capacitance_report [read $channel]
 close $channel
 set dbu [$block getDbUnitsPerMicron]
 set capacitance_buffers 0
 foreach line [split $capacitance_report \n] {
-  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> driver_name]} {
+  if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\((VIOLATED|MET)\)} $line -> driver_name limit load]} {
+    continue
+  }
+  if {$load < $capacitance_margin * $limit} {
+    continue
+  }
+  if {[string first / $driver_name] < 0} {
+    puts "capacitance near the limit at port $driver_name, which its budget covers: $line"
     continue
   }
   set driver [$block findITerm $driver_name]
