@@ -165,3 +165,28 @@ The plan for the release 1.2 marker, a functional ECO on release 1.1, was review
      - ``errors``: a level with ``pix_tlast`` early and missing and the marker on, marker last with the exact count
 
 The ECO's sign-off runs of run 10 (runs/10_eco_marker.rst) judged the layout checks of these rows. In run 10a ``equiv`` and ``gatesim`` (24 of 24 runs on the synthesized and final netlists) passed, and ``crossings`` failed: its entry named the synchronizer's input pin, which the flat netlist does not keep. The entry names the source register ``ring_level_marker`` since commit 3905d27, and in run 10b, on that commit's layout, ``crossings`` passed with 11 of 11 items, as did ``equiv`` and ``gatesim``. Neither run is a sign-off: both fail the ECO's ``nets_rerouted`` goal. The layout of run 11 (commit 5f86d72, runs/11_eco_held_route.rst) meets that goal. Its patch and flow changed, so the gate-level runs and ``equiv`` of run 10b do not carry over to it; on its layout ``equiv`` passed and ``gatesim`` passed 24 of 24 runs, while ``routing`` and ``lvs`` failed on rule violations and four shorts that the ECO's held route left, so run 11 is no sign-off either. Run 12 (runs/12_eco_patches.rst) traced those violations to the router's RECT patches, which the held wires left out, and mended them. On the layout of run 12a (commit b656c7e) ``equiv``, ``gatesim`` (24 of 24), ``crossings`` (11 of 11), ``drc`` and 25 more checks passed, and ``routing`` and ``lvs`` failed on a single Metal1 short where an antenna diode of the held route sat on a held wire. On the layout of run 12b (commit aa8674a), which keeps the diodes off held wires, the full sign-off gave SIGNOFF PASS: ``equiv`` 6 of 6, ``gatesim`` 24 of 24 (the runs that put the marker into every queue entry among them), ``crossings`` 11 of 11 with the marker synchronizer listed, ``routing`` and ``lvs`` clean. That run covers the three rows on the signed-off layout; it was made in the working build. A fresh clone's ``make signoff`` (run 13, runs/13_release_1_2.rst) rebuilt the same layout byte for byte and its ECO sign-off run passed ``equiv``, ``gatesim`` (24 of 24) and ``crossings`` (11 of 11) before it was killed for lack of memory, so that run gave no verdict. A fresh clone's ``make signoff`` of commit f4588d1 (run 15, runs/15_release_1_2_clean.rst) rebuilt the same layout byte for byte again, and its ECO sign-off run gave SIGNOFF PASS with ``equiv`` 6 of 6, ``gatesim`` 24 of 24, ``crossings`` 11 of 11, ``routing`` and ``lvs`` clean, so the three rows are covered by a clean checkout's sign-off of the released layout.
+
+Ring reset
+----------
+
+Two faults of the ring stop at a ring reset were found in release 1.2 after its sign-off. Their fix changes the plan's reset scheme, since the ring reset's assertion is now synchronized as well as its release, so they are kept here with the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-R1
+     - With the input idle through a ring reset, an ID read whose first byte is taken at the third ``ring_clk`` edge after ``ring_rst_n`` rises, the first edge out of the reset, is neither answered nor passed on, because the idle cycles inside the reset are not seen. A write frame there is lost for this stop and every stop after it.
+     - serious
+     - A flop without reset holds whether the input was idle at the last edge. A frame whose first byte follows an idle edge is taken, inside or outside the reset. A frame still valid when the reset ends is held back until an idle cycle, as before.
+     - ``ring_reset`` and ``refused``: an ID read and TABLE_ADDRESS and THRESHOLD writes taken from the third edge after the rise, and frames started at the first and second edges that must pass and change nothing; the ring monitor in every run
+   * - DR-R2
+     - ``ring_rst_n`` falls 2 ns before the edge that takes TABLE_DATA byte 7. Its asynchronous assertion clears the frame state inside the setup window of that edge, so the enables of the clock gates of the held word, TABLE_ADDRESS, THRESHOLD, GEOMETRY and the staging bytes, and the D input of ``held_table_valid``, none of them reset, change there. A runt gated clock can tear the held word or TABLE_ADDRESS, and ``ring_out_valid`` and ``ring_out_data`` change between edges.
+     - serious
+     - ``ring_rst_n`` passes two flops on ``ring_clk`` for its assertion too, so the reset reaches the stop at the second edge after the fall and every enable, D input and ring output moves only at edges.
+     - ``ring_reset``: register and table-word frames cut by falls between edges, with commits at edges 0 to 3 from the fall, each kept register and TABLE_ADDRESS read back and the next level's records checked; the ring monitor fails a ring output that changes between edges; sign-off ``crossings`` with ``ring_rst_n`` reaching only the synchronizer's first stage

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 for a 100 MHz core clock and a 25 MHz register-ring clock. This note gives what the chip needs to place, connect, time, power and test it. Figures come from run 09, the sign-off of release 1.1 (commit ca948ac), unless they name another run. Release 1.1 has the netlist and wiring of release 1.0 (commit 2c788d0) and differs only in its metal fill, so the figures that name run 08 or release 1.0 hold for it too. The ports, registers and the table-load procedure are specified in the detector interface note, and the arithmetic and schedule in the detector specification.
+The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 for a 100 MHz core clock and a 25 MHz register-ring clock. This note gives what the chip needs to place, connect, time, power and test it. The release handed over is release 1.3, laid out from synthesis by the flow scripts of the repository and signed off in run 16. Figures that name run 16 are of that layout. Figures that name run 08 or 09, or release 1.0 or 1.1, were measured on release 1.1, the same flow on the RTL before the level-end marker and the synchronized ring reset, and were not measured again on release 1.3 unless the note says so. The ports, registers and the table-load procedure are specified in the detector interface note, and the arithmetic and schedule in the detector specification.
 
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the final database of the signed-off flow. ``make signoff`` builds them ahead of the sign-off run, which holds the committed LEF and Liberty files equal to the ones just built. Release 1.2, the level-end marker ECO, is the release handed over: a fresh clone's ``make signoff`` of commit f4588d1 signed it off in run 15 (runs/15_release_1_2_clean.rst), with every own check passing. Its views are built into ``build/eco/views/`` by the same scripts (``make eco_views``), and its committed LEF and Liberty files are in ``views/`` and its path report in doc/path_report.rst (``make update_eco_views`` copied them from the layout of run 12b, which run 15 rebuilt byte for byte). Release 1.1's committed views and path report stay in ``views/release_1_1/``, and ``make views`` builds them.
+``make views`` writes every view into ``build/views/`` from the final database of the signed-off flow. ``make signoff`` builds them ahead of the sign-off run, which holds the committed LEF and Liberty files in ``views/`` equal to the ones just built, and writes the path report, whose committed copy is doc/path_report.rst.
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,9 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic and runs the bench on each. With the bench of commit a13f8e0 on the RTL of 9c972f3 it caught 27 of 30 (90%) and 15 of 20 (75%), above the bars of 85% and 70%, and the release run of release 1.0 (run 08, commit 2c788d0) gave the same figures. Run 05 caught 26 of 30 (86.7%) and 15 of 20 from the same draw. The difference is mutant 2, which shortens the start-of-level wait in ``hog_gradient`` by a cycle (``prepare_wait``), so ``pix_tready`` rises one cycle early. The interface note did not state that wait then. It now does, the bench checks it at every start of level, and every run catches the mutant. The same sign-off run measured 100% line and 98.9% branch coverage, as run 05 did.
 
-The eight survivors are listed below. At commit 06ca9f5 each was run beside the original design on every bench run with all outputs compared at every edge, and none of them changes an output:
+With the sources and bench of release 1.3 the same draw catches 27 of 30 (90%) and 16 of 20 (80%) (sign-off of run 16). Its seven survivors are those below apart from the window context level, which is proved equivalent, as the marker bench section gives.
+
+The eight survivors of release 1.1 are listed below. At commit 06ca9f5 each was run beside the original design on every bench run with all outputs compared at every edge, and none of them changes an output:
 
 - Table write clock gate on the inverted clock: the held word is static from the request to the acknowledge, so it is captured equally at the falling edge.
 - Table write enable during the rewrite step inverted (``rewrite``): the word captured one or two cycles earlier is the same held word.
@@ -123,9 +125,9 @@ These are arguments backed by the side-by-side runs, not formal proofs.
 Level-end marker bench
 ----------------------
 
-Release 1.2 is checked by the same bench with ``eco/tb.patch``, which the build applies to the copy of the sources that also carries the RTL, model and case patches (see the integration notes). The copy's ``design.json`` adds ``+cases=build/eco/src/tests/cases`` to every run, so the bench reads the patched cases, while ``tests/cases`` stays the default for release 1.1. The bench expects ID ``32'h484F_4702`` as the interface note gives it, not the value in ``hog_pkg``.
+The bench expects ID ``32'h484F_4702`` as the interface note gives it, not the value in ``hog_pkg``. ``+cases=DIR`` points it at another case folder than ``tests/cases``.
 
-The patched model writes ``marked.hex`` into every case: each level's records followed by its marker, with the fields of the interface note's Level-end marker section. ``check_model.py`` compares it with the scalar reference, and the bench checks that its window records are ``expected.hex`` and that each marker closes the level it follows. ``make eco_cases`` writes ``eco/cases.patch`` from the patched model and fails if a released case file changes by one byte, and ``make eco_cases_check`` fails when the committed patch is not what the model writes. One case is new, ``marker``, which uses the table of case ``small``:
+The model writes ``marked.hex`` into every case: each level's records followed by its marker, with the fields of the interface note's Level-end marker section. ``check_model.py`` compares it with the scalar reference, and the bench checks that its window records are ``expected.hex`` and that each marker closes the level it follows. CI regenerates the cases and fails when a committed file differs from what the model writes. One case is new, ``marker``, which uses the table of case ``small``:
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +204,7 @@ The marker is on in all twelve runs. The cases of the change are folded into the
 
 In ``ring_reset`` with its default seed the level was taken at 8 of the 12 offsets. Where the reset took effect at the edge of the CONTROL byte (falls 8 to 5 cycles before it) the level was not taken. Where it took effect a ring cycle later (4 to 1 cycles before) the level was taken while the setting crossed and ended without a marker, and where it took effect two ring cycles later (0 to 3 cycles after) the level ended in one marker.
 
-We ran ``make eco_sources`` and then sign-off on the patched copy (``hog_detector_eco``, commit 19a9a20), with lock, design and bench, coverage and mutants as separate runs:
+Sign-off of the marker bench at commit 19a9a20, with lock, design and bench, coverage and mutants as separate runs, gave:
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,7 @@ Each new check was seen to fail. On the release 1.1 RTL every run fails on the I
 
 Not covered, or covered only in part:
 
-- The bench cannot see the queue entries. The sequence in ``small`` reaches every entry because of the release 1.1 queue's rule (a push to an empty queue loads the output register, every other push goes to the store), which the ECO keeps. Sign-off's netlist simulation repeats ``small`` on the ECO netlist, which is the gate-level check of DR-E1, together with equivalence. That run needs the ECO layout and has not yet been made with this bench.
+- The bench cannot see the queue entries. The sequence in ``small`` reaches every entry because of the queue's rule (a push to an empty queue loads the output register, every other push goes to the store). Sign-off's netlist simulation repeats ``small`` on the synthesized and final netlists, which is the gate-level check of DR-E1, together with equivalence.
 - The rule of the fourth ``clk`` edge is applied to a ring reset too, from the second ``ring_clk`` edge after its fall. The interface note leaves the outcome free only "around an enable set", so a design that held the synchronized bit longer after a ring reset would fail here, not in the specification.
 - The ring resets around the enable set fall at one random phase within each ``clk`` cycle. The synchronizer itself is the crossing check's.
 - The time from the marker's push to ``idle`` is checked only through the start of the next level.
@@ -255,8 +257,6 @@ Own checks
 
 Sign-off judges the bench, the netlists and the layout. We add nine checks of our own for what it does not measure, or for what its tools leave out, each a make target that ``make signoff`` runs after the sign-off command. Each writes a report under ``build/reports/checks`` that ends in PASS, and fails on a miss, on a missing tool, file or report section, and on a crash or time-out. Each was seen to fail once on a broken input.
 
-The same nine checks run a second time on the level-end marker ECO (``make eco_checks``): on its files under ``build/eco``, its patched sources (``build/eco/src/design.json``), its own sign-off run (``build/signoff/hog_detector_eco``) and the committed views of release 1.2, with reports under ``build/eco/reports/checks``. A tenth check belongs to that set alone.
-
 .. list-table::
    :header-rows: 1
    :widths: 16 54 30
@@ -265,7 +265,7 @@ The same nine checks run a second time on the level-end marker ECO (``make eco_c
      - Checks
      - Seen to fail on
    * - ``check_reset_x``
-     - Four-state Icarus simulation of the RTL with the kit's SRAM and clock gate models: from the third ``clk`` edge of the reset, ``pix_tready``, ``det_tvalid``, ``ring_out_valid`` and ``scan_out`` are never unknown, nor the data while its valid is high, and a ring read of ID, CONTROL, STATUS and QUEUE returns known values.
+     - Four-state Icarus simulation of the RTL with the kit's SRAM and clock gate models: from the third ``clk`` edge of the reset and the falling ``ring_clk`` edge after the second ``ring_clk`` edge, ``pix_tready``, ``det_tvalid``, ``ring_out_valid`` and ``scan_out`` are never unknown, nor the data while its valid is high, and a ring read of ID, CONTROL, STATUS and QUEUE returns known values.
      - a ring stop whose ``ring_out_valid`` has no reset
    * - ``check_scan``
      - Icarus simulation of the final netlist with cells from the Liberty functions: a pattern is shifted through all 8 chains in the order the stitch stage wrote, and every flop and every ``scan_out`` bit is compared.
@@ -289,11 +289,8 @@ The same nine checks run a second time on the level-end marker ECO (``make eco_c
      - The trial top level of ``make trial_top``, built from the LEF under test (``TRIAL_TOP_LEF``, by default ``build/views/hog_detector.lef``) as it is now: the detailed router finished with 0 violations, the trial has one net for each signal pin of the LEF, the wires of every net join its port to its block pin, and every wire keeps its layer's minimum spacing from the block's obstruction.
      - the release 1.0 LEF (122 wires abut the obstruction), a database with one net's wire removed and another's ended 1 um short of its pin, a result built from another LEF, a recorded count of 3 violations, and a stopped router
    * - ``check_path_report``
-     - The path report that ``make signoff`` writes from the run it has just signed off (``build/views/hog_detector_path_report.rst``) equals the committed one, views/release_1_1/hog_detector_path_report.rst for release 1.1 and doc/path_report.rst for release 1.2. flow/path_report.tcl writes no report from a run whose verdict is not PASS.
+     - The path report that ``make signoff`` writes from the run it has just signed off (``build/views/hog_detector_path_report.rst``) equals the committed one, doc/path_report.rst. flow/path_report.tcl writes no report from a run whose verdict is not PASS.
      - the release 1.0 report, which named another run and another extraction file
-   * - ``check_record_path`` (ECO only)
-     - The worst setup path into the registered record data (``record_data``) of the ECO, at the slow corner in ``func`` mode, keeps its slack within 10 ps of release 1.1's. Each layout is timed on its final database with the parasitics of its own sign-off run, and every ``record_data`` register of release 1.1 must be found in the ECO.
-     - the release 1.1 database with one inverter of that path (``_35816_``) made a size smaller: 112.1 ps below release 1.1's +0.342 ns
 
 In ``check_views`` both sides take the same edge at each pin and leave out the port driver's own delay, which is the chip's. The integration notes give the range, how the views are built over it and the figures.
 

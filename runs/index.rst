@@ -168,3 +168,12 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0, with density
      - 956,590 um2 cells, 50.7%
+   * - 16 ring reset mended, first layout
+     - 1b5b174, then 8703228 from the ECO stage
+     - layout from synthesis with the marker in the sources and the ring stop mended; views stopped on two bank outputs over their capacitance limit, mended in the ECO stage; sign-off FAIL on ``electrical`` alone (``A_DOUT[11]`` 64.21 fF against 64), 29 checks passed; own checks not run
+     - +0.520
+     - 0
+     - +0.033
+     - 0
+     - 0, with density
+     - 959,081 um2 cells

@@ -95,7 +95,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants) of release 1.1 and, after checking the ECO's cases patch against its model, of the ECO's patched sources, the flow through placement with the floorplan check, and the early sign-off |
+| `make ci` | the test command: regenerates the cases, runs the function checks (lock, design, bench, coverage, mutants), the flow through placement with the floorplan check, and the early sign-off |
 | `make bench` | the twelve bench runs through `signoff` |
 | `make cases` | regenerates tests/cases from the model and self-checks the model |
 | `make place` | synthesis to placement in `build/` |
@@ -103,8 +103,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF with the antenna data of every signal pin, netlists with and without supply pins, Liberty of both modes at the slow and fast corners, and the SDC of both modes |
-| `make update_views` | copies the built LEF, Liberty files and path report of release 1.1 to views/release_1_1/, where sign-off holds them equal to the ones it builds |
-| `make update_eco_views` | copies the ECO's built LEF and Liberty files to views/ and its path report to doc/path_report.rst, as release 1.2 |
+| `make update_views` | copies the built LEF and Liberty files to views/, where sign-off holds them equal to the ones it builds, and the built path report to doc/path_report.rst |
 | `make trial_top` | a trial top level from the hand-off LEF alone (or `TRIAL_TOP_LEF`): the block as a macro with a port in front of each signal pin, routed by OpenROAD |
 | `make checks` | the own checks on the final files: four-state reset, scan shift, clock skew and insertion, TM2.bR spacing, broadcast and shift paths, timing with the fill as ground, hand-off views, trial top level, path report |
 | `make fill_timing` | the worst setup and hold paths of each mode and corner with the metal fill extracted as ground, beside those without fill, in build/reports/ |
@@ -112,17 +111,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make kit_probe` | runs the kit's DRC rules on small cases of TM2.bR and the fill rules and lists the markers of each |
 | `make path_report` | writes build/views/hog_detector_path_report.rst, the worst setup paths through the table broadcast and the shift network stage by stage, from the final database and the SPEF of the signed-off run in `SIGNOFF_OUT` |
 | `make worst_paths` | the two worst setup and hold paths of each mode and corner, from the same files, in build/reports/ |
-| `make eco_sources` | the copy of the sources in `build/eco/src/` with the patches of eco/ applied in order (design, rtl, model, cases, tb) |
-| `make eco_cases`, `make eco_cases_check` | writes eco/cases.patch from the patched model, and fails if the committed patch differs or a released case file would change |
-| `make eco_synth`, `make eco_diff` | the frozen synthesis script on the patched copy, and the endpoint-by-endpoint comparison with release 1.1's netlist, with ABC proofs |
-| `make eco_patch` | the plan and the edit of the release 1.1 database before fill: cones copied, release buffer trees reused, new flops stitched into the clk chains, the result held equal to the patched netlist at every endpoint |
-| `make eco_place`, `make eco_route`, `make eco_repair`, `make eco_final` | placement of the new cells off the start's Metal1 wiring and with a free Metal2 landing above each pin, the held route of the nets whose pins changed (every other wire kept, with its patches), two rounds of repair on the extracted layout, each with buffers on the record path's slow drivers and followed by a held route, and the flow's final stage on the result |
-| `make eco_timing` | the worst setup path overall and into `record_data` of release 1.1 and of the ECO, each on its own final extraction |
-| `make eco_ndr_spacing` | how close the ECO's new wires come to held wires of the clock trunks' non-default rule, with the same measure on release 1.1 |
-| `make eco_frozen`, `make eco_frozen_check` | writes the `except` list of the ECO's `[frozen]` table from the plan, and fails if the committed list differs |
-| `make eco_layout` | the ECO's stages after its unfilled database, in `build/eco/`: fill keep-out from the ECO's own critical nets, fill, the filled database and GDS, the shift summary, the picture, the views, the trial top level and the fill timing |
-| `make eco_checks` | the own checks on the ECO's files and sign-off run, with the worst setup path into the record data held within 10 ps of release 1.1's (`check_record_path`); `make eco_check_NAME` runs one |
-| `make signoff` | the flows of release 1.1 and the ECO to GDS with their views, trial top levels and fill timing, both sign-off runs side by side (`build/signoff/hog_detector` and `build/signoff/hog_detector_eco`), their sign-off parasitics and path reports, and both sets of own checks |
+| `make signoff` | the flow to GDS with the views, trial top level and fill timing, the sign-off run (`build/signoff/hog_detector`), its parasitics and path report, and the own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv |
 | `signoff run signoff/hog_detector.toml --release` | sign-off at the release bars on a built layout |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Flow stages run OpenROAD on 4 threads, and detailed routing and the ECO on `ROUTE_THREADS` (8).
@@ -137,9 +126,9 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | tests/cases/ | generated test levels, tables and expected records |
 | constraints/ | one SDC per mode |
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage |
-| eco/ | the level-end marker ECO on release 1.1: its patches and make rules |
+| eco/ | release 1.2's level-end marker ECO on the release 1.1 database: patches, scripts, make rules and sign-off configuration, outside the build and CI, which run at commit f4588d1 |
 | checks/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
-| views/ | the generated LEF and Liberty views for chip integration, release 1.1's in views/release_1_1/ with its path report |
+| views/ | the generated LEF and Liberty views for chip integration |
 | doc/ | specification, interface, verification, design review, integration notes and the path report |
 | runs/ | the run table, the records of runs that decided something, and the sign-off figures |
