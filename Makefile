@@ -392,4 +392,8 @@ worst_paths: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/repor
 $(BUILD)/reports/worst_paths_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json flow/worst_paths.tcl flow/path_groups.tcl $(SDC)
 	$(call run_stage,worst_paths_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/worst_paths.tcl)
 
-.PHONY: path_report worst_paths check_path_report
+port_slack: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/port_slack_$(mode)_$(corner).txt))
+$(BUILD)/reports/port_slack_%.txt: $(BUILD)/final.odb $(SIGNOFF_OUT)/report.json flow/port_slack.tcl $(SDC)
+	$(call run_stage,port_slack_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/port_slack.tcl)
+
+.PHONY: path_report worst_paths port_slack check_path_report
