@@ -190,3 +190,5 @@ Two faults of the ring stop at a ring reset were found in release 1.2 after its 
      - serious
      - ``ring_rst_n`` passes two flops on ``ring_clk`` for its assertion too, so the reset reaches the stop at the second edge after the fall and every enable, D input and ring output moves only at edges.
      - ``ring_reset``: register and table-word frames cut by falls between edges, with commits at edges 0 to 3 from the fall, each kept register and TABLE_ADDRESS read back and the next level's records checked; the ring monitor fails a ring output that changes between edges; sign-off ``crossings`` with ``ring_rst_n`` reaching only the synchronizer's first stage
+
+Both tests fail on the RTL of commit dfb9295, before the fix: the ring monitor reports ring outputs that change after the fall of ``ring_rst_n`` before the next edge in ``refused``, ``ring_reset``, ``resets`` and ``status``, and every new check of the two rows fails with its own message (doc/verification.rst). The sign-off run of run 17 (runs/17_release_1_3.rst) covers both rows on the released layout: ``bench`` 16 of 16, ``gatesim`` 24 of 24 on the synthesized and final netlists, and ``crossings`` 11 of 11 with ``ring_rst_n`` reaching ``u_ring_reset_sync.stage1`` alone.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 for a 100 MHz core clock and a 25 MHz register-ring clock. This note gives what the chip needs to place, connect, time, power and test it. The release handed over is release 1.3, laid out from synthesis by the flow scripts of the repository and signed off in run 16. Figures that name run 16 are of that layout. Figures that name run 08 or 09, or release 1.0 or 1.1, were measured on release 1.1, the same flow on the RTL before the level-end marker and the synchronized ring reset, and were not measured again on release 1.3 unless the note says so. The ports, registers and the table-load procedure are specified in the detector interface note, and the arithmetic and schedule in the detector specification.
+The detector ``hog_detector`` is delivered as one hardened block in IHP SG13G2 for a 100 MHz core clock and a 25 MHz register-ring clock. This note gives what the chip needs to place, connect, time, power and test it. The release handed over is release 1.3, laid out from synthesis by the flow scripts of the repository and signed off in run 17. Figures that name run 17 are of that layout. Figures that name no run come from run 09, the sign-off of release 1.1 (commit ca948ac), and figures that name run 08 or release 1.0 hold for release 1.1 too. Release 1.1 is the same flow on the RTL before the level-end marker and the synchronized ring reset, and its figures were not measured again on release 1.3 unless the note says so. The ports, registers and the table-load procedure are specified in the detector interface note, and the arithmetic and schedule in the detector specification.
 
 Views
 -----
@@ -49,17 +49,17 @@ The Liberty views hold over a stated range of input transitions, the same on eve
      - Output ``max_capacitance`` (pF)
    * - slow
      - 0.029
-     - 0.48
+     - 0.63
      - 0.25
    * - fast
      - 0.011
-     - 0.23
+     - 0.30
      - 0.25
 
-Both ends come from the specification's port driver, ``sg13g2_buf_4`` with an ideal input edge, timed on the layout at each corner (flow/view_range.tcl):
+Both ends come from the specification's port driver, ``sg13g2_buf_4`` with an ideal input edge, timed on the layout at each corner (flow/view_range.tcl). The figures are those of run 17:
 
 - The fast end is the driver right at the lightest pin (``scan_in[6]``), rounded down to 1 ps.
-- The slow end is the driver through a chip wire of 500 um on Metal3 at the heaviest pin (``ring_in_data[0]``, 0.16 pF with its wire inside the block), rounded up to 10 ps. Metal3 has the higher resistance and capacitance of the two pin layers. Its figures are the platform's ``set_layer_rc`` values, 1.543 ohm and 0.183 fF per um, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the block's own extraction is (772 ohm and 102 or 80 fF for the wire). The wire's capacitance loads the driver, and its resistance slows the edge further as a single pole at the Elmore delay. A driver input edge as slow as the result moves the slow end by under 2 ps.
+- The slow end is the driver through a chip wire of 500 um on Metal3 at the heaviest pin (``ring_in_data[4]``, where the driver alone gives 0.548 ns at the slow corner), rounded up to 10 ps. Metal3 has the higher resistance and capacitance of the two pin layers. Its figures are the platform's ``set_layer_rc`` values, 1.543 ohm and 0.183 fF per um, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as the block's own extraction is (772 ohm and 102 or 80 fF for the wire). The wire's capacitance loads the driver, and its resistance slows the edge further as a single pole at the Elmore delay. A driver input edge as slow as the result moves the slow end by under 2 ps.
 
 The tables are built as follows (flow/view_liberty.tcl):
 
@@ -332,7 +332,7 @@ Every pin sits on the die edge and is reached from outside on its own layer. The
 Clocks
 ------
 
-``clk`` and ``ring_clk`` are asynchronous. Each drives its own tree from its port. Insertion delay is the late rising arrival at the register clock pins after extraction, with 5% OCV, as reported by the layout check.
+``clk`` and ``ring_clk`` are asynchronous. Each drives its own tree from its port. Insertion delay is the late rising arrival at the register clock pins after extraction, with 5% OCV, as reported by the layout check in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -344,26 +344,26 @@ Clocks
      - Skew (ns)
    * - ``clk``
      - slow
-     - 7,897
-     - 2.934 / 3.106 / 3.284
-     - 0.350
+     - 7,920
+     - 2.868 / 3.024 / 3.195
+     - 0.327
    * - ``clk``
      - fast
-     - 7,897
-     - 1.266 / 1.332 / 1.412
-     - 0.145
+     - 7,920
+     - 1.198 / 1.292 / 1.357
+     - 0.159
    * - ``ring_clk``
      - slow
-     - 579
-     - 1.461 / 1.617 / 1.747
-     - 0.286
+     - 581
+     - 1.551 / 1.624 / 1.836
+     - 0.285
    * - ``ring_clk``
      - fast
-     - 579
-     - 0.645 / 0.707 / 0.767
-     - 0.122
+     - 581
+     - 0.694 / 0.725 / 0.819
+     - 0.125
 
-The seven SRAM clock pins arrive 0.74 to 0.92 ns ahead of the mean ``clk`` register arrival at the slow corner (0.31 to 0.39 ns at the fast corner), which the bank input hold times need. The ``shift`` mode has the same trees.
+The seven SRAM clock pins arrive 0.70 to 0.84 ns ahead of the mean ``clk`` register arrival at the slow corner (0.32 to 0.36 ns at the fast corner), which the bank input hold times need. The ``shift`` mode has the same trees.
 
 The port budgets of the interface note (pixel inputs and ``pix_tready`` 4.0 ns, detections 5.0 ns, ring ports 20.0 ns) count from the mean register arrival of the port's clock inside the block, not from the clock port. The chip must therefore clock the registers that face the block so that their edge lines up with that mean arrival, within its own skew budget. The SDC in ``build/views/`` states the same budgets for the chip's timing. The SRAM clock lead given above is internal to the block.
 

@@ -177,3 +177,12 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 0
      - 0, with density
      - 959,081 um2 cells
+   * - 17 release 1.3
+     - 13a5bd6, sign-off at cc0a6a9, figures at 448bfbb
+     - fresh clone from an empty build: layout, views, trial top level and fill timing in 68 min; ``make signoff SIGNOFF_FLAGS=--record`` SIGNOFF PASS (30 checks, lock among them, DRC 862 rules with density); 9 of 9 own checks, the path report's once committed
+     - +0.520 (+0.372 with fill as ground)
+     - 0
+     - +0.033 (+0.048 with fill as ground)
+     - 0
+     - 0, with density
+     - 959,117 um2 cells, 50.7%
