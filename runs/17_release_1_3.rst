@@ -106,10 +106,17 @@ Eight of the nine own checks passed in ``make signoff``. ``check_path_report`` f
    * - ``check_path_report``
      - equal to doc/path_report.rst at 448bfbb
 
+Sign-off at 448bfbb
+-------------------
+
+On the same build at 448bfbb, with the recorded figures committed, a full sign-off run and a release run followed side by side (``-j 12`` and ``-j 6``):
+
+- ``signoff run signoff/hog_detector.toml``: SIGNOFF PASS in 3,144 s, 31 checks passed and ``frozen``, ``levels`` and ``faults`` not applicable, with ``record`` 16 of 16 against runs/signoff.csv and DRC with 862 rules and density in 3,134 s.
+- ``signoff run signoff/hog_detector.toml --release``: SIGNOFF PASS in 1,601 s, 31 checks passed, ``record`` 16 of 16, DRC with 590 rules and density in 1,492 s.
+
 Not run or not checked
 ----------------------
 
-- Commit 448bfbb was not rebuilt from an empty folder as a whole. The clone built the layout at 13a5bd6 and ran sign-off at cc0a6a9, which have the same flow inputs, and ran ``check_path_report`` at 448bfbb.
-- No ``--release`` run was made on this layout.
+- Commit 448bfbb was not rebuilt from an empty folder as a whole. The clone built the layout at 13a5bd6, which has the same flow inputs, and the sign-off runs and ``check_path_report`` ran on that build at cc0a6a9 and 448bfbb.
 - The worst slew lies 4.6 ps inside its limit. The ECO stage checks capacitance on the extracted corners, but not slew.
 - The integration notes' views, antenna and trial top level figures of release 1.1 were not measured again here, apart from those in the table above.

@@ -179,7 +179,7 @@ One row a run that decided something. Slack is in ns, setup at the slow corner a
      - 959,081 um2 cells
    * - 17 release 1.3
      - 13a5bd6, sign-off at cc0a6a9, figures at 448bfbb
-     - fresh clone from an empty build: layout, views, trial top level and fill timing in 68 min; ``make signoff SIGNOFF_FLAGS=--record`` SIGNOFF PASS (30 checks, lock among them, DRC 862 rules with density); 9 of 9 own checks, the path report's once committed
+     - fresh clone from an empty build: layout, views, trial top level and fill timing in 68 min; ``make signoff SIGNOFF_FLAGS=--record`` SIGNOFF PASS (30 checks, lock among them, DRC 862 rules with density); 9 of 9 own checks, the path report's once committed; at 448bfbb SIGNOFF PASS (31 checks, record 16 of 16) and at --release (31 checks)
      - +0.520 (+0.372 with fill as ground)
      - 0
      - +0.033 (+0.048 with fill as ground)

@@ -10,7 +10,7 @@ The routed design of release 1.3 (Metal1 to TopMetal1, without fill and supply s
 
 Release 1.3 is commit 448bfbb, and the design is **signed off** at it and handed over. It mends two faults of the ring stop at a ring reset. A frame whose first byte came at the first `ring_clk` edge out of a ring reset was lost, and the reset's asynchronous assertion could move the clock-gate enables of the registers that it keeps, and the ring outputs, between `ring_clk` edges. The ring reset now passes two flops on `ring_clk` when it asserts as well as when it releases, and a frame that starts at the first edge out of the reset after an idle input is served (doc/interface.rst, "Resets"). Apart from the ring reset's timing given there, a release 1.2 host sees no change, and ID still reads `32'h484F_4702`. The level-end marker of release 1.2 is part of the sources, so the block was laid out again from synthesis by the same flow, in the outline, pins and floorplan fixed at RTL freeze.
 
-In a fresh clone of commit 13a5bd6 with an empty build folder (run 17, runs/17_release_1_3.rst), the flow ran from synthesis to the views in 68 minutes. Its LEF and Liberty files were committed at cc0a6a9, the clone moved to that commit, whose flow inputs are the same, and `make signoff SIGNOFF_FLAGS=--record` then found every stage up to date, gave **SIGNOFF PASS** with the locked limits and DRC on the kit's full deck (30 checks passed; `frozen`, `levels`, `faults` and `record` not applicable, the last because `--record` writes the figures instead of comparing them), and passed eight of the nine own checks. Its figures in runs/signoff.csv and its path report in doc/path_report.rst were committed at 448bfbb, and on that commit `check_path_report`, the ninth, passed on the same build. Commit 448bfbb has the flow inputs of 13a5bd6, but no second clean run was made of it as a whole. Run 16 (runs/16_ring_reset_layout.rst) is the layout before the last flow fix, which failed sign-off on one bank output's capacitance.
+In a fresh clone of commit 13a5bd6 with an empty build folder (run 17, runs/17_release_1_3.rst), the flow ran from synthesis to the views in 68 minutes. Its LEF and Liberty files were committed at cc0a6a9, the clone moved to that commit, whose flow inputs are the same, and `make signoff SIGNOFF_FLAGS=--record` then found every stage up to date, gave **SIGNOFF PASS** with the locked limits and DRC on the kit's full deck (30 checks passed; `frozen`, `levels`, `faults` and `record` not applicable, the last because `--record` writes the figures instead of comparing them), and passed eight of the nine own checks. Its figures in runs/signoff.csv and its path report in doc/path_report.rst were committed at 448bfbb, and on that commit, on the same build, `check_path_report`, the ninth, passed, a full `signoff run signoff/hog_detector.toml` gave SIGNOFF PASS with 31 checks (`record` 16 of 16 against the committed figures, DRC with 862 rules and density in 3,134 s), and `signoff run signoff/hog_detector.toml --release` gave SIGNOFF PASS with 31 checks (DRC with 590 rules and density). Commit 448bfbb has the flow inputs of 13a5bd6, but no second clean run was made of it as a whole. Run 16 (runs/16_ring_reset_layout.rst) is the layout before the last flow fix, which failed sign-off on one bank output's capacitance.
 
 Release 1.2 (commit f4588d1, run 15) and release 1.1 (commit ca948ac, run 09) stay signed off at their own commits. eco/ keeps release 1.2's ECO on the release 1.1 database: its patches, scripts, make rules, sign-off configuration and record path check, outside the build and CI. They run at commit f4588d1.
 
@@ -74,9 +74,9 @@ Closed:
 Open:
 - sign-off's extraction leaves the metal fill out (pending `tool:` row), so its slack, electrical, clock, power and drop figures are without fill; our bound treats the fill as grounded, floating fill was not extracted, and clock slew, port skew, power and drop were not measured with fill; the keep-out margins (1.0 ns of setup, 1.9 times the capacitance) were chosen once, not iterated (doc/integration.rst)
 - the kit's DRC deck gives no TM2.bR marker between two wide TopMetal2 lines (pending `tool:` row, `make kit_probe`); `check_straps` measures the rule and passes
-- a `--release` run leaves out the kit's extra DRC rules, among them the fill widths and fill-to-fill spacings, which only `make signoff` checks; no `--release` run was made on release 1.3
+- a `--release` run leaves out the kit's extra DRC rules, among them the fill widths and fill-to-fill spacings, which only `make signoff` checks
 - the flow's ECO stage repairs slew with `repair_design`, which sees no wire parasitics there, and only capacitance is checked on the extracted corners; the worst slew, at the bank input `u_tb1.u_macro/A_DIN[20]`, is 0.5906 ns in our final extraction against the macro's 0.5952 ns
-- no clean run was made of commit 448bfbb as a whole: its layout, views and sign-off come from a clone of 13a5bd6 moved to cc0a6a9, whose flow inputs are the same
+- no clean run was made of commit 448bfbb as a whole: its layout and views come from a clone of 13a5bd6, whose flow inputs are the same, and its sign-off runs were made on that build at cc0a6a9 and 448bfbb
 - the integration notes give most layout figures (views check, antenna data, trial top level, clock insertion apart from the table) from release 1.1, measured with the same scripts, and they were not measured again on release 1.3
 - the Liberty views are nominal, with no on-chip variation, and valid only within their stated input transitions (0.029 to 0.63 ns slow, 0.011 to 0.30 ns fast) and output loads (up to 0.25 pF); the fast end is not a Liberty attribute, clock-to-output between the points of the load axis is checked at the middle of each interval only, the earliest and latest clock-to-output arcs rely on OpenSTA's reading of conditions, and no typical-corner Liberty is written (doc/integration.rst)
 - the LEF's antenna data gives no cumulative ratio (`ANTENNAMAXAREACAR`) of the block's own metal below each pin's join, and no chip-level antenna check was run with it
